@@ -1,0 +1,477 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst    Roraima-VPU block specification
+   ---------------------------------------------------------------------------
+
+=====================================
+Roraima-VPU vector unit specification
+=====================================
+
+1 Design
+========
+
+Roraima-VPU is the normalization, rotary-embedding and softmax vector unit of
+an LLM decode accelerator. One unit serves one LPDDR5X-8000 x16 channel, which
+delivers 16 bytes per 1.0 ns cycle, so the unit takes and gives eight BF16
+elements per cycle. It is hardened as one flat ASAP7 block, ``roraima_vpu``,
+with eight lanes and nine single-port SRAM macros.
+
+The unit is driven by 64-bit descriptors. Streamed operations move their
+elements through the 128-bit data ports at one group of eight elements per
+cycle. Scalar operations run in the background on the scalar unit and report on
+the 32-bit scalar port. The ports, descriptor fields, records and registers are
+given in the interface specification (Roraima-VPU interface, sections 2 to 6).
+
+1.1 Operations
+--------------
+
+The unit runs the following operations.
+
+============== ======== =================================================================
+Opcode         Kind     Function
+============== ======== =================================================================
+RMSNORM        streamed ``y = x * scale * gain`` over one row, 8 to 4,096 elements
+LOAD_GAIN      streamed writes the gain vector from data in, 8 to 4,096 elements
+ROPE           streamed rotates one query or key head, even length 2 to 128
+SOFTMAX        streamed ``2^(s - M)`` over 1 to 4,096 scores of one split of one head
+ROPE_ADVANCE   scalar   advances the recurrence of 64 frequencies and fills one table slot
+SOFTMAX_FINAL  scalar   combines 1 to 16 splits of one head into shifts and a reciprocal
+============== ======== =================================================================
+
+A descriptor whose opcode, length or fields are outside these ranges is a bad
+descriptor. It is taken from the queue with no data beats, adds one to the bad
+descriptor count, sets the BAD_DESC flag and produces no output.
+
+1.2 Lanes and units
+-------------------
+
+The datapath is built from the units below. Lane ``i`` handles element ``i`` of
+each group.
+
+=================== ================================================================
+Unit                Function
+=================== ================================================================
+vpu_in_stage        registered-ready skid buffer on data in, beat routing
+vpu_desc_queue      four-entry descriptor queue and decoder
+vpu_sequencer       dispatch, row queue, ring pointers, memory arbitration
+vpu_lane (x8)       squarer, two BF16 multipliers, BF16 adder, base-2 exponential
+vpu_reduce_tree     group maximum of eight keys, alignment and sum
+vpu_accumulator     running maximum loop and 32-bit sum loop
+vpu_softmax_state   statistics interlock and write-back
+vpu_scalar_unit     one pipelined 33 x 33 multiplier for rsqrt, reciprocal, recurrence
+vpu_out_stage       data out selection and skid buffer
+vpu_scalar_out      scalar out ordering and skid buffer
+vpu_ahb_slave       AHB-Lite slave, fabric domain
+vpu_cdc_bridge      four-phase request and acknowledge crossing
+vpu_csr             control and status registers, AHB-Lite access to the memories
+=================== ================================================================
+
+2 Number formats
+================
+
+2.1 BF16
+--------
+
+BF16 has a sign bit, an 8-bit biased exponent ``e`` and 7 fraction bits. The
+unit reads and writes BF16 with the following rules.
+
+- An exponent field of 0 is a zero, whatever the fraction. Subnormals are not
+  supported, and a zero keeps its sign only where stated.
+- An exponent field of 255 is read as an ordinary exponent, with the value
+  ``1.f * 2^128``. The unit never writes it.
+- The significand of a nonzero value is ``m = 128 + f`` (8 bits), and the value
+  is ``(-1)^s * m * 2^(e - 134)``.
+- Every BF16 result is rounded to nearest, ties to even (RNE), from the exact
+  result of its operation. A rounding carry raises the exponent by one.
+- After rounding, a result exponent of 255 or more saturates to the largest
+  finite magnitude (``0x7F7F`` with the result's sign), and an exponent of 0 or
+  less flushes to zero with the result's sign.
+
+The two BF16 operations of the lanes are defined as follows.
+
+- ``mul(a, b)``: if either input is zero the result is a zero whose sign is the
+  exclusive OR of the signs. Otherwise the exact product is rounded.
+- ``add(a, b)``: if ``a`` is zero the result is ``b`` unchanged, and if ``b``
+  is zero it is ``a``. Otherwise the exact sum is rounded, and an exact sum of
+  zero gives ``+0``.
+- ``neg(a)`` inverts the sign bit.
+
+2.2 Scores and the base-2 exponential
+-------------------------------------
+
+Scores arrive as BF16 in log2 units. A score ``s`` is first converted to the
+signed fixed-point value ``S`` with 16 fraction bits (32 bits, Q15.16):
+
+- a zero score gives ``S = 0``;
+- otherwise ``S = floor(s * 2^16)``, rounding toward minus infinity;
+- a score with ``|s| >= 32768`` saturates ``S`` to ``2^31 - 1`` or ``-2^31``.
+
+The integer part of the score is ``I = S >> 16`` (arithmetic shift), a signed
+16-bit value. The running maximum ``M`` of a split is a signed 16-bit integer.
+For group ``k`` of a split, ``g_k`` is the largest ``I`` over its valid
+elements, and ``M_k = g_k`` for the first group of a new split, else
+``M_k = max(M_(k-1), g_k)``. A group with no valid element cannot occur, since
+only the last group of a descriptor is masked.
+
+Each valid element is then packed against ``M_k``:
+
+1. ``t = S - M_k * 2^16``, formed exactly (33 bits, at most ``2^16 - 1``),
+   ``n = t >> 16`` (at most 0) and ``f = t & 0xFFFF``. Any ``n <= -127``
+   gives ``0x0000``.
+2. ``i = f >> 11`` and ``w = f & 0x7FF``.
+   ``p = T[i] + (((T[i+1] - T[i]) * w) >> 11)``, with the table
+   ``T[j] = round(2^15 * 2^(j/32))`` for ``j = 0 .. 32`` (``T[0] = 32768``,
+   ``T[32] = 65536``; ``round`` is to nearest with ties away from zero).
+3. The 16-bit value ``p`` (``32768 <= p <= 65536``) is rounded RNE to an
+   8-bit significand ``m = RNE(p / 2^8)``. If ``m`` reaches 256 it becomes 128
+   and ``n`` rises by one.
+4. The biased exponent is ``e = 127 + n``. If ``e <= 0`` the output is
+   ``0x0000``, else it is ``{0, e, m[6:0]}``.
+
+The output ``v`` is therefore at most 2.0, and masked elements give ``0x0000``.
+
+2.3 Fixed-point sums
+--------------------
+
+Both streamed reductions use one 32-bit unsigned accumulator ``A`` under a
+signed 16-bit running maximum ``Ms``. Each group delivers a group sum ``G``
+(24 bits, unsigned) with its own maximum ``g``. Shifts are logical right shifts
+that truncate, and a shift of 32 or more gives zero.
+
+- The first group of a row or of a new split sets ``A = G`` and ``Ms = g``.
+- If ``g > Ms``: ``A = (A >> (g - Ms)) + G`` and ``Ms = g``.
+- Otherwise: ``A = A + (G >> (Ms - g))``.
+- A sum of ``2^32`` or more saturates ``A`` to ``2^32 - 1`` and sets the
+  DENOM_SAT flag.
+
+For RMSNORM the key of a nonzero element ``x`` is ``d = 2e`` (2 to 510) and its
+square significand is ``q = m * m`` (16 bits). A zero element has the key
+``-32768`` and contributes nothing. The group maximum ``g`` is the largest key
+of the group. Each nonzero element contributes ``(q << 4) >> (g - d)``, with
+shifts of 20 or more giving zero, and ``G`` is the sum of the eight
+contributions. The value of the row's sum of squares is
+``A * 2^(Ms - 272)``. With 4,096 elements, each contribution is below
+``2^20``, so ``A`` cannot overflow.
+
+For SOFTMAX each valid output ``v`` contributes ``floor(v * 2^16)`` (at most
+``2^17``), and ``G`` is the sum over the group with ``g = M_k``. Since
+``M_k >= Ms``, only the accumulator is shifted, and ``A`` is the softmax
+denominator in units of ``2^-16`` under the maximum ``Ms``. Each term is at
+most 2.0, so an entry holds at least 32,767 scores without saturation, which
+covers eight splits of 4,096 scores. A host that sends more scores to one entry
+must read the DENOM_SAT flag.
+
+2.4 Scalar arithmetic
+---------------------
+
+The scalar unit works on unsigned 32-bit significands with integer exponents
+and on Q1.30 and Q1.31 fixed point. Each product is formed exactly in 66 bits
+and then shifted right, truncating. ``clz`` counts leading zeros.
+
+**Inverse square root (RMSNORM).** Inputs are the row's ``A`` and ``Ms``, the
+descriptor's inverse length ``L`` (``round(2^32 / n)`` from the host) and the
+EPSILON register ``eps`` (BF16, sign ignored).
+
+1. Mean. If ``A = 0`` or ``L = 0`` the mean is zero. Otherwise
+   ``P = A * L`` (64 bits), ``z = clz64(P)``, mantissa ``(P << z) >> 32`` and
+   exponent ``Ms - 272 - z``.
+2. Epsilon. A zero ``eps`` is zero, else mantissa ``m << 24`` and exponent
+   ``e - 158``.
+3. Sum ``v``. If one operand is zero ``v`` is the other. Otherwise the operand
+   with the smaller exponent is shifted right by the difference (32 or more
+   gives zero), the mantissas are added, and a carry out shifts the sum right
+   by one and raises the exponent by one. A value is ``mantissa * 2^exponent``.
+4. If ``v`` is zero the scale is ``0x7F7F``.
+5. Range reduction. With mantissa ``V`` and exponent ``x``, let ``E = x + 31``.
+   If ``E`` is even, ``U = V >> 1``, else ``U = V``; ``k = floor(E / 2)``.
+   ``U`` is Q2.30 in [1, 4).
+6. Seed. ``y = SEED[U >> 26] << 16`` (Q1.31), with
+   ``SEED[j] = round(2^15 / sqrt((j + 0.5) / 16))`` for ``j = 16 .. 63``.
+7. Two Newton steps, each:
+   ``a = (y * y) >> 31``, ``b = (U * a) >> 31``,
+   ``c = 3 * 2^30 - b`` (0 if negative), ``y = (y * c) >> 31``.
+8. Result. ``z = clz32(y)``, ``r = RNE((y << z) / 2^24)``; if ``r = 256``,
+   ``r = 128`` and ``z = z - 1``. The biased exponent is ``127 - z - k``,
+   saturated or flushed as in section 2.1, and the scale is
+   ``{0, exponent, r[6:0]}``.
+
+The chain takes seven multiplier issues.
+
+**Reciprocal (SOFTMAX_FINAL).** Inputs are ``Ms_j`` and ``A_j`` of entries
+``base`` to ``base + count - 1``.
+
+1. ``Mg = max(Ms_j)``, ``h_j = Mg - Ms_j``.
+2. ``T = sum(A_j >> h_j)`` in 36 bits (a shift of 36 or more gives zero).
+3. If ``T = 0`` the reciprocal is ``0x7F7F``. Otherwise let ``q`` be the index
+   of the highest set bit of ``T``. ``X = T >> (q - 31)`` if ``q >= 31``, else
+   ``X = T << (31 - q)`` (Q1.31 in [1, 2)).
+4. Seed ``r = RSEED[X >> 26] << 16``, with
+   ``RSEED[j] = round(2^15 / ((j + 0.5) / 32))`` for ``j = 32 .. 63``.
+5. Two Newton steps, each: ``e = (X * r) >> 31``, ``f = 2^32 - e``,
+   ``r = (r * f) >> 31``.
+6. Result as step 8 above, with the biased exponent ``127 + 16 - q - z``.
+
+The reciprocal is that of the combined denominator ``T * 2^-16`` under ``Mg``.
+It takes four multiplier issues.
+
+**Recurrence (ROPE_ADVANCE).** For each frequency ``j`` (0 to 63) the state
+``(c, s)`` and the step ``(dc, ds)`` are signed Q1.30. The new state is
+
+- ``c' = (c * dc - s * ds) >> 30`` and ``s' = (s * dc + c * ds) >> 30``,
+
+with the sums exact, an arithmetic (floor) shift, and the result kept to 32
+bits in two's complement. Four multiplier issues serve each frequency, 256 in
+all. Each new value is converted to BF16 for the table: zero gives ``0x0000``,
+otherwise the magnitude is rounded RNE to 8 significant bits, and the sign is
+kept.
+
+3 Operation detail
+==================
+
+3.1 RMSNORM
+-----------
+
+Pass 1 takes the row's ``n / 8`` beats from data in, squares each element, and
+reduces the row into ``A`` and ``Ms`` (section 2.3), while each beat is written
+to the row store. The scalar unit then forms the row's BF16 scale (section 2.4).
+Pass 2 reads the row back beat by beat, with gain word ``b`` for beat ``b``,
+and writes ``y_i = mul(mul(x_i, scale), gain_i)`` to data out.
+
+The scale of a row is ready about 38 cycles after its last beat. The row queue
+holds up to four rows between their last input beat and the start of their
+pass 2, so rows of different lengths overlap, and the scalar unit interleaves
+their chains on its pipelined multiplier. Each row takes seven issues, so
+rows of 64 elements (eight beats) and more run back to back at eight elements
+per cycle. Shorter rows are limited by the single multiplier and by the row
+queue: a stream of rows of ``n < 64`` elements runs at about ``8n / 64``
+elements per cycle.
+
+3.2 LOAD_GAIN
+-------------
+
+LOAD_GAIN writes beat ``b`` to gain word ``b``. It starts only after every
+earlier RMSNORM has read its last gain word, and every RMSNORM after it reads
+the new gains.
+
+3.3 ROPE
+--------
+
+A ROPE head of ``n`` elements takes ``ceil(n / 8)`` beats and gives as many.
+Pair ``p`` holds elements ``2p`` and ``2p + 1`` and uses frequency ``p`` of the
+descriptor's table slot, whose BF16 cosine ``c`` and sine ``s`` are in table
+word ``16 * slot + p / 4``. The outputs are
+
+- ``y_2p = add(mul(x_2p, c), neg(mul(x_2p+1, s)))``,
+- ``y_2p+1 = add(mul(x_2p, s), mul(x_2p+1, c))``.
+
+Elements past the length in the last beat give ``0x0000``.
+
+The slot in use is copied into sixteen 128-bit slot registers as heads read
+the table, and later heads on the same slot read the registers. The registers
+hold only the words that a head has read, and other words come from the table.
+The copy is dropped when a ROPE_ADVANCE on the slot starts or an AHB-Lite write
+reaches a word of the slot. The table port is then free for ROPE_ADVANCE, so heads keep eight
+elements per cycle across slot changes when the host issues each slot's
+advance one batch of heads ahead.
+
+3.4 SOFTMAX
+-----------
+
+A SOFTMAX descriptor carries ``n`` scores of one split of one head and a
+statistics entry (0 to 255). With NEW_SPLIT set, the first group sets the
+running maximum and the sum. Otherwise the entry's maximum and sum are read from
+the statistics store and the first group continues them. Each beat gives one
+beat of ``v`` values on data out (section 2.2). When group ``k`` raises the
+running maximum above the one that the previous group left (or, for the first
+group of a continued split, above the stored one), a RESCALE record with ``k``
+and the rise goes to scalar out, and data beat ``k`` is not offered on data out
+until that record has been accepted. After the last group an END record gives
+the group count and the final maximum, and the entry's ``Ms`` and ``A`` are
+written back.
+
+3.5 ROPE_ADVANCE
+----------------
+
+ROPE_ADVANCE reads the state and step of each of the 64 frequencies from the
+recurrence store, writes the new state back and writes the BF16 cosine and sine
+of the new state to the descriptor's table slot, one table word for each four
+frequencies. It takes 256 multiplier issues and about 300 cycles with the
+multiplier otherwise idle. It has the lowest priority on the multiplier, and
+writes the table only in cycles in which no ROPE reads it.
+
+3.6 SOFTMAX_FINAL
+-----------------
+
+SOFTMAX_FINAL reads ``count`` entries from ``base``, computes the global maximum,
+the aligned sum and its reciprocal (section 2.4), and writes one SHIFT record
+for each split (``h_j``, in entry order) and then one RECIP record to scalar
+out. It takes about ``2 * count + 30`` cycles with the multiplier otherwise
+idle.
+
+4 Ordering
+==========
+
+Descriptors are taken in order from a four-entry queue. The rules below decide
+when each starts, and they are the only places where the order of work differs
+from the descriptor order.
+
+- Data out beats are in descriptor order, and so are scalar out records.
+- A descriptor whose kind differs from the streamed descriptor before it
+  starts only when the lanes, the tree and the accumulator are empty. A run of
+  one kind has no bubble.
+- LOAD_GAIN, ROPE and SOFTMAX start only after every earlier RMSNORM has
+  finished pass 2.
+- A ROPE on a slot waits until every earlier ROPE_ADVANCE on that slot has
+  written its last table word. A ROPE_ADVANCE on a slot waits until every
+  earlier ROPE on that slot has read its last table word. Only one
+  ROPE_ADVANCE runs at a time, and a second one waits at the head of the
+  queue.
+- A SOFTMAX on an entry waits until every earlier SOFTMAX on that entry has
+  written its statistics back (about ten cycles after its last beat).
+- SOFTMAX_FINAL starts only after every earlier SOFTMAX has written its
+  statistics back. Later SOFTMAX descriptors wait until it has written its
+  RECIP record, so it uses exactly the splits queued before it.
+- A bad descriptor is removed at the head of the queue in one cycle.
+
+5 Memories
+==========
+
+Nine single-port macros are used, each behind a wrapper that registers its read
+data in a flop bank beside the macro. Read data is therefore available two
+cycles after the access.
+
+================== ================= ============ =================================================
+Instance           Macro             Size (um)    Contents
+================== ================= ============ =================================================
+u_rowbuf0 .. 3     fakeram_256x128   16.72 x 84   row store: ring of 1,024 words, word ``w`` in
+                                                  macro ``w mod 4`` at address ``w / 4``
+u_gain0, u_gain1   fakeram_256x128   16.72 x 84   gain word ``b`` in macro ``b mod 2`` at ``b / 2``
+u_rope_table       fakeram_256x128   16.72 x 84   slot ``t``, word ``u``: address ``16t + u``
+u_rope_state       fakeram7_128x64   16.72 x 21.6 frequency ``j``: state at ``2j``, step at ``2j + 1``
+u_softmax_stats    fakeram_256x64    16.72 x 42   one word per statistics entry
+================== ================= ============ =================================================
+
+The access rules are as follows.
+
+- Row store. Pass 1 writes ring word ``w`` only after pass 2 has read the word
+  that it replaces, so ``in_ready`` falls when the ring is full, whatever data
+  out does. When the writer and the reader address one macro in the same
+  cycle, the read goes first and the write waits in a one-word register, and
+  ``in_ready`` falls for a cycle if that register is still full.
+- Gain store. LOAD_GAIN follows section 3.2. An AHB-Lite write to the gain
+  store while any RMSNORM or LOAD_GAIN is queued or running is refused with an
+  ERROR response, has no effect, and sets the GAIN_REFUSED flag. It never
+  waits.
+- Cos/sin table and recurrence store. As section 4.
+- Statistics store. As section 4.
+- AHB-Lite access. An access to a memory takes its port ahead of the
+  operations, which wait one cycle. A 32-bit write into a wider word is a read,
+  merge and write, and the arbiter holds the macro from the read to the write.
+  An AHB-Lite access to a word that a running operation also uses lands
+  between two of its accesses, so which value the operation sees is not
+  defined.
+
+6 Clocks, resets and scan
+=========================
+
+6.1 Clocks
+----------
+
+``core_clk`` (1.0 GHz) clocks everything except the AHB-Lite front end.
+``fabric_clk`` (400 MHz, asynchronous to ``core_clk``) clocks ``vpu_ahb_slave``
+and the fabric half of ``vpu_cdc_bridge``. The only crossings are the bridge's
+request and acknowledge (two-flop synchronizers), the address, write data,
+read data and response that they qualify, and each domain's reset status.
+
+Each lane has its own clock gate (``ICGx1``), enabled while the lane has work
+in any of its stages, with its test enable driven by ``scan_en``.
+
+6.2 Resets
+----------
+
+Flip-flops use synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. Datapath registers are not reset, and every output is
+qualified by a reset control bit.
+
+- ``core_rst_n`` is asynchronous. It is synchronized into the core domain by
+  two flip-flops, so the core enters and leaves reset two ``core_clk`` edges
+  after the pin changes.
+- ``ahb_hresetn`` is the AHB-Lite HRESETn, synchronous to ``fabric_clk``. The
+  slave is out of reset in the first cycle in which HRESETn is high, so it
+  accepts a transfer in that cycle.
+- Each reset must be held low for at least three ``fabric_clk`` cycles
+  (7.5 ns).
+
+What a reset of one domain alone does is given below.
+
+- Core domain in reset: ``in_ready`` and ``desc_ready`` are low, ``out_valid``
+  and ``scal_valid`` are low, and every queued descriptor, beat and record is
+  lost. AHB-Lite transfers complete with an ERROR response and no effect.
+  Registers and memories keep no guaranteed value apart from the reset values
+  of the registers.
+- Fabric domain in reset: the slave drives ``ahb_hreadyout`` high and
+  ``ahb_hresp`` low. The core domain keeps running its operations.
+- Either domain in reset: both halves of the bridge are held in reset. Each
+  half leaves reset only once it samples the far handshake line low, and the
+  fabric half never raises a request while the synchronized acknowledge is
+  high. A core-side access that is under way when the fabric domain is reset
+  finishes in the core domain, and its response is dropped.
+- A transfer cut by a reset ends with ERROR where the slave is still out of
+  reset. A write cut this way may already have been performed.
+
+6.3 Scan
+--------
+
+Every flip-flop is a scan flop (``SDFHx1``), swapped in and stitched after
+placement. There are 16 chains between ``scan_in[i]`` and ``scan_out[i]``:
+chains 0 to 14 in the core domain and chain 15 in the fabric domain, so no chain
+crosses clocks. ``SDFHx1`` has only an inverted output, so the chains invert.
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
+
+7 Pipeline
+==========
+
+Every path is registered for 1.0 ns at SS, 0.63 V, 100 C with 5% OCV and 30 ps
+setup uncertainty. With LVT scan flops (about 70 ps clock-to-output and 25 ps
+setup) and no shared clock path, a stage has about 790 ps of logic.
+
+============================ ====== ==============================================
+Path                         Stages Notes
+============================ ====== ==============================================
+data in skid buffer          1      registered ready
+score conversion             1      ``S`` and ``I`` per lane
+tree maximum                 1      eight keys
+running maximum loop         1      ``M <= max(M, g)``, one cycle, no multicycle
+base-2 exponential           3      table, interpolation, pack
+squarer                      1
+tree align and add           2
+sum loop                     1      shift by saturated difference and add
+BF16 multiplier              2
+BF16 adder                   3      align, add, normalize and round
+SRAM read                    2      macro, then the flop bank beside it
+scale and gain registers     1      per lane, so no net fans out to all lanes
+============================ ====== ==============================================
+
+The accumulator has two one-cycle loops and no multicycle path. The maximum
+loop is ``M <= max(M, g)``. The sum loop keeps its own delayed copy ``Ms``,
+computes ``g - Ms`` and ``Ms - g`` in parallel, shifts ``A`` and ``G`` each by
+its saturated difference, selects by sign and adds.
+
+8 Floorplan
+===========
+
+The block is sized from the expected placed area at 53% utilization. The
+trial core is about 232 x 166 um (1.4:1): about 8,000 um2 of synthesized cells
+grown 16% by scan, repair, hold buffers and the clock tree, 260 um2 of taps and
+10,895 um2 of macros, divided by 0.53.
+
+- The nine macros stand in one row along the north edge, R0, pins to the west,
+  each with a channel of about 7 um on its west side. West to east: the four
+  row store macros, the two gain macros, the cos/sin table, then the statistics
+  store stacked over the recurrence store.
+- The logic band below follows the data flow from west to east: data in on
+  the west edge, data out and scalar out on the east, descriptors and AHB-Lite
+  on the south.
+- Signals route on M2 to M7. One third of the M7 tracks is left to the top
+  level in vertical bands at an even pitch. M8 and M9 carry power, and the M9
+  straps are the block's power pins.
