@@ -119,9 +119,9 @@ Group ``k`` counts from 0 within the descriptor, and the END group count is
 
 A SOFTMAX gives a RESCALE record for each group that raises the running
 maximum, in group order, and then one END record. Data beat ``k`` is offered
-only after the RESCALE record of group ``k`` has been accepted, so a sink that
-applies each record when it arrives has already taken beats ``0`` to
-``k - 1``. A SOFTMAX_FINAL gives ``COUNT + 1`` SHIFT records and one RECIP
+only after the RESCALE record of group ``k`` has been accepted. A RESCALE
+record can be accepted before beats ``0`` to ``k - 1`` have been taken, so
+the sink places each record by its group index. A SOFTMAX_FINAL gives ``COUNT + 1`` SHIFT records and one RECIP
 record. Records of different descriptors are in descriptor order.
 
 5 Registers
@@ -130,8 +130,20 @@ record. Records of different descriptors are in descriptor order.
 The AHB-Lite slave takes 32-bit transfers only (HSIZE = 2) at word-aligned
 addresses. Any other size, an unaligned or unmapped address, a write to a
 read-only register, or a refused gain write, ends with a two-cycle ERROR
-response. IDLE and BUSY transfers get a zero-wait OKAY response. Every other
-transfer waits for the core domain, about 12 ``fabric_clk`` cycles.
+response. Size and alignment are checked in the fabric domain, and the other
+ERROR cases in the core domain. IDLE and BUSY transfers get a zero-wait OKAY
+response. Every other transfer waits for the core domain, with the data phase
+lengths below (up to 3 cycles more where a synchronizer resolves late).
+
+=========================================== ==================
+Transfer                                    Data phase (cycles)
+=========================================== ==================
+register read or write                      7
+memory read                                 8 to 9
+memory write (read, merge, write)           9
+size or alignment ERROR                     2
+ERROR while the core domain is in reset     4 at most
+=========================================== ==================
 
 The address map is given below.
 

@@ -237,14 +237,16 @@ to the row store. The scalar unit then forms the row's BF16 scale (section 2.4).
 Pass 2 reads the row back beat by beat, with gain word ``b`` for beat ``b``,
 and writes ``y_i = mul(mul(x_i, scale), gain_i)`` to data out.
 
-The scale of a row is ready about 38 cycles after its last beat. The row queue
-holds up to four rows between their last input beat and the start of their
-pass 2, so rows of different lengths overlap, and the scalar unit interleaves
-their chains on its pipelined multiplier. Each row takes seven issues, so
-rows of 64 elements (eight beats) and more run back to back at eight elements
-per cycle. Shorter rows are limited by the single multiplier and by the row
-queue: a stream of rows of ``n < 64`` elements runs at about ``8n / 64``
-elements per cycle.
+The first output beat of a row leaves about 51 cycles after its last input
+beat. The row queue holds up to sixteen rows between their last input beat and
+the end of their pass 2, and four of them can wait for their scale at once.
+The scalar unit interleaves the chains of those four rows on its pipelined
+multiplier, at seven issues a row. A stream of rows therefore runs at eight
+elements per cycle when each row covers a quarter of the scale latency, which
+holds for rows of 128 elements and more. Rows of 64 elements run at about 7.6
+elements per cycle (bench run of 64-element rows), and shorter rows at about
+``8n / 68`` elements per cycle, because four chains of about 34 cycles each
+are then in flight and the single multiplier sets the rate.
 
 3.2 LOAD_GAIN
 -------------
@@ -316,9 +318,12 @@ when each starts, and they are the only places where the order of work differs
 from the descriptor order.
 
 - Data out beats are in descriptor order, and so are scalar out records.
+- Up to three streamed descriptors of one kind are admitted ahead of the one
+  that takes beats, so a run of one kind has no bubble. A SOFTMAX that
+  continues a split after another SOFTMAX costs one idle cycle, in which its
+  statistics are loaded into the accumulator.
 - A descriptor whose kind differs from the streamed descriptor before it
-  starts only when the lanes, the tree and the accumulator are empty. A run of
-  one kind has no bubble.
+  starts only when the lanes, the tree and the accumulator are empty.
 - LOAD_GAIN, ROPE and SOFTMAX start only after every earlier RMSNORM has
   finished pass 2.
 - A ROPE on a slot waits until every earlier ROPE_ADVANCE on that slot has
@@ -384,7 +389,9 @@ request and acknowledge (two-flop synchronizers), the address, write data,
 read data and response that they qualify, and each domain's reset status.
 
 Each lane has its own clock gate (``ICGx1``), enabled while the lane has work
-in any of its stages, with its test enable driven by ``scan_en``.
+in any of its stages, with its test enable driven by ``scan_en``. Each of the
+sixteen slot registers has a clock gate of its own as well, enabled when its
+word is loaded.
 
 6.2 Resets
 ----------
@@ -418,8 +425,44 @@ What a reset of one domain alone does is given below.
   finishes in the core domain, and its response is dropped.
 - A transfer cut by a reset ends with ERROR where the slave is still out of
   reset. A write cut this way may already have been performed.
+- An access in the first few fabric cycles after the core domain leaves reset
+  may still end with ERROR and no effect, because the fabric half sees the
+  core's reset status through a synchronizer. Accesses from 8 fabric cycles
+  after the core reset ends complete normally.
 
-6.3 Scan
+6.3 Bridge handshake
+--------------------
+
+The bridge carries one access at a time with a four-phase handshake. The
+fabric half raises ``request`` only while the synchronized ``acknowledge`` and
+the core's reset status are low. Address, write flag and write data are held
+in the fabric half until the acknowledge returns, and the core half loads them
+when the synchronized request rises. The core half drives ``acknowledge``
+together with the read data and the response bit, which change only as the
+acknowledge rises.
+
+Each half reports its own reset on a status line (``fabric_status``,
+``core_status``) that crosses through a two-flop synchronizer. A reset episode
+runs as follows.
+
+- The half whose domain is reset raises its line, keeps it high until it has
+  seen the far line high and its own reset has ended, then waits for the far
+  line to fall.
+- The other half answers by raising its own line, and keeps it high until the
+  far line falls.
+- A reset that arrives while a half waits for the far line to fall starts a new
+  episode after that.
+- A half leaves its episode only when the far handshake line is low.
+- Every level of ``core_status`` lasts at least 8 core cycles, so the fabric
+  half sees every change.
+- The core half holds ``acknowledge`` high while its own domain is in reset,
+  and low while it answers a fabric reset. The fabric half takes the core as
+  in reset only when its status and the acknowledge are both high for two
+  fabric cycles, and then ends every transfer with ERROR at once.
+- A fabric reset during a core-side access lets the access finish, and the
+  core half leaves its episode only once the register block is idle.
+
+6.4 Scan
 --------
 
 Every flip-flop is a scan flop (``SDFHx1``), swapped in and stitched after

@@ -1,0 +1,291 @@
+..
+   ---------------------------------------------------------------------------
+   testplan.rst    Runs of the top-level testbench and their cover
+   ---------------------------------------------------------------------------
+
+======================
+Roraima-VPU test plan
+======================
+
+1 Testbench
+===========
+
+``roraima_vpu_tb`` is one self-checking testbench around ``roraima_vpu``,
+instantiated as ``dut``. It was written from the Roraima-VPU vector unit
+specification and the Roraima-VPU interface, and it sees the design only at
+its ports. The same source runs in Verilator (``--binary --timing``) and in
+Icarus (``-g2012``). It uses no classes, no DPI and no file writes.
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns if absent).
+``fabric_clk`` runs at 2.5 ns and starts 0.37 ns after the core clock, so the
+two clocks never share an edge. Outputs are sampled on the rising edge, and
+inputs change 0.1 ns (core) or 0.2 ns (fabric) after it, which keeps gated
+clocks inside the design clear of races with the testbench.
+
+1.1 Test cases
+--------------
+
+Every run reads one or more test cases from ``tests/cases``. The cases are
+written by ``tests/gen_cases.py``, which builds the stimulus with fixed seeds,
+runs it through the bit-exact reference model and writes the expected
+results. The generated files are committed with the generator and carry a
+one-line comment naming it.
+
+The stimulus follows the data of an LLM decode step. Activations are normally
+distributed with one channel in a hundred scaled by 20 to 60, gains are near
+1.0, and ROPE heads are normally distributed with a standard deviation of 2. The recurrence state and the
+table slots come from the frequency set of a 128-dimension head with base
+10,000. Scores are spread over tens of log2 units below the running maximum,
+and a chosen fraction of the groups (a quarter unless stated) raises it by one
+to five units. Lanes past the length of a ROPE or SOFTMAX carry large values
+that the unit must ignore. Corner values are added where each run lists them.
+
+A case is a folder of hex files, one item a line, read with ``$readmemh``.
+They are listed below.
+
+============ ======= =====================================================================
+File         Width   Contents
+============ ======= =====================================================================
+count.hex    32      number of descriptors, input beats, output beats, records, ``ahb.hex``
+                     operations, ``post.hex`` operations, ``mid.hex`` operations, and 1
+                     if the run has a further phase
+desc.hex     64      descriptors in the order sent
+in.hex       128     data in beats in the order sent
+out.hex      128     expected data out beats
+scal.hex     32      expected scalar out records
+ahb.hex      64      AHB-Lite operations done before the first descriptor
+mid.hex      64      operations done while the descriptors run
+post.hex     64      AHB-Lite operations done once every output has been received
+============ ======= =====================================================================
+
+An operation holds its kind in bits 63:56, the address in bits 47:32 and the
+data in bits 31:0. The kinds are listed below.
+
+===== =========================================================================
+Kind  Operation
+===== =========================================================================
+01    write, OKAY expected
+02    read, OKAY and the data expected
+03    write, ERROR expected
+04    read, ERROR expected
+05    read, OKAY expected, data not compared
+06    halfword write (HSIZE 1), ERROR expected
+07    IDLE transfer with HSEL high, zero-wait OKAY expected
+10    wait until the given number of data in beats has been taken
+11    wait until the given number of data out beats has been received
+12    wait the given number of core cycles
+13    read STATUS until BUSY is clear, at most 400 times
+14    hold ``in_valid`` low for the given number of cycles before the beat given
+      in the address field
+===== =========================================================================
+
+The testbench checks that every file holds exactly the number of items in
+``count.hex``, and that the descriptors take as many beats and give as many
+beats and records as the files hold. A missing or short file fails the run.
+
+1.2 Checks
+----------
+
+The checks below run in every run. The first failure prints ``BENCH FAIL``
+with the reason, the case and the time, and ends the run. ``BENCH PASS`` is
+printed only when every expected item has been seen and no further output
+has appeared for 64 cycles.
+
+========================= ==============================================================================
+Check                     Rule
+========================= ==============================================================================
+data out                  each beat equals the next beat of ``out.hex``, and no beat beyond it is offered
+scalar out                each record equals the next record of ``scal.hex``
+RESCALE order             beat ``k`` of a SOFTMAX is not offered before the cycle after its RESCALE record
+                          is accepted (interface, section 4)
+handshake                 ``out_valid``, ``scal_valid`` and their data hold until the transfer, and no
+                          handshake output is unknown (interface, section 2)
+data in                   ``in_ready`` is low whenever every descriptor taken so far has all its beats
+                          (interface, section 2)
+core reset                ``in_ready``, ``desc_ready``, ``out_valid`` and ``scal_valid`` are low from the
+                          fourth core edge after ``core_rst_n`` falls to the second edge after it rises
+                          (vector unit specification, section 6.2)
+AHB-Lite responses        OKAY or ERROR as the operation expects, read data where compared, every ERROR in
+                          two cycles, completion within 400 fabric cycles (interface, section 5)
+idle bus                  HREADYOUT high and HRESP low with no transfer, and in a fabric reset from its
+                          second edge on (vector unit specification, section 6.2)
+first access              a read of ID in the first cycle with ``ahb_hresetn`` high completes OKAY with
+                          ``0x52560108``, at the start of every run
+watchdog                  a transfer on some port at least every 20,000 core cycles
+========================= ==============================================================================
+
+1.3 Plusargs
+------------
+
+Each run is chosen with ``+test``, and the stall settings apply to every phase
+of the run. The stalls run defaults to 25% on every port, the out_stall run to
+50% on data out with a 700-cycle stall every 2,500 cycles, and the
+reset_fabric run to 10% on data in and data out. Other runs have no stalls by
+default, and the loop and workload runs refuse any. The plusargs are listed
+below.
+
+====================== ===========================================================================
+Plusarg                Use
+====================== ===========================================================================
+``+test=NAME``         run, and the first case ``NAME_0``
+``+seed=N``            seed of the stall generators, 1 by default
+``+period_ns=P``       core clock period in ns
+``+in_stall=P``        percent of cycles in which data in holds back its next beat
+``+desc_stall=P``      percent of cycles in which the descriptor source holds back
+``+out_stall=P``       percent of cycles with ``out_ready`` low
+``+scal_stall=P``      percent of cycles with ``scal_ready`` low
+``+out_hold=N``        length of a long ``out_ready`` stall in cycles
+``+out_hold_every=N``  cycles from the start of one long stall to the next
+====================== ===========================================================================
+
+2 Runs
+======
+
+The twelve runs of the sign-off configuration are given below with their
+plusargs.
+
+=== ====================================================================================
+Run Plusargs
+=== ====================================================================================
+1   ``+test=rmsnorm``
+2   ``+test=rope``
+3   ``+test=softmax``
+4   ``+test=bad_desc``
+5   ``+test=out_stall``
+6   ``+test=stalls +seed=1``
+7   ``+test=stalls +seed=2 +in_stall=60 +desc_stall=10 +out_stall=60 +scal_stall=80``
+8   ``+test=concurrent``
+9   ``+test=reset_core``
+10  ``+test=reset_fabric``
+11  ``+test=loop``
+12  ``+test=workload``
+=== ====================================================================================
+
+The content of each run and the design review findings that it covers are
+listed below. Findings are named by their identifiers in the Roraima-VPU
+design review.
+
+=== ====================================================================== ===============
+Run Content                                                                Findings
+=== ====================================================================== ===============
+1   ID, STATUS, FLAGS, BADCOUNT and EPSILON, IDLE, ERROR for a halfword    DR-1, DR-9
+    write, unaligned and unmapped addresses and writes to read-only
+    registers, a merged gain write; LOAD_GAIN with corner gains; six
+    128-element and six 64-element rows back to back; rows of 8 to 4,096
+    elements with zeros, exponent 255, largest and smallest values and
+    INVLEN of 0 and of another length; LOAD_GAIN right behind a
+    4,096-element row; EPSILON of zero and of -1.0
+2   STATE and TABLE by AHB-Lite; every length class on one slot; two       DR-4, DR-13,
+    advances of one slot around its heads; a slot change during an         R2-5
+    advance; RMSNORM rows while an advance runs; the first head of a slot
+    paused for 600 cycles in mid-head with the next advance of that slot
+    queued
+3   one-group SOFTMAX on entries X, Y, X with SOFTMAX_FINAL behind; an     DR-3, DR-5,
+    entry evicted and revisited; one head in four splits and the final     R2-2, R2-3,
+    right after the last; continued splits from stored and AHB-Lite        R2-4
+    state; first groups at +32,767 and at -32,768, a rise of 65,535 and
+    large rises; zeros and masked lanes; sixteen splits; entry 255;
+    SOFTMAX_FINAL between two heads on the same entries; eight
+    4,096-score splits at 2.0 that set DENOM_SAT; four 4,096-score zero
+    splits with reciprocal ``0x3880``
+4   every bad opcode and every out-of-range length and entry, alone, in    DR-13
+    pairs and behind streamed descriptors; the range limits that are
+    good; unused bits set in good descriptors; BAD_DESC and BADCOUNT and
+    their clearing
+5   five 4,096-element and eight 128-element rows with ``out_ready`` low   DR-2
+    half the time and for 700 cycles every 2,500
+6   six rounds of every operation with 25% stalls on every port            R2-4
+7   the case of run 6 with heavy stalls, mostly on scalar out              R2-4
+8   AHB-Lite gain writes during LOAD_GAIN and RMSNORM, refused with ERROR  DR-12, R2-6
+    and GAIN_REFUSED and without effect; gain reads during RMSNORM;
+    STATUS BUSY; STATS reads and writes during SOFTMAX; a gain write
+    accepted once no RMSNORM is pending
+9   core resets in mid-traffic (section 2.1)                               DR-6
+10  fabric resets in mid-traffic (section 2.2)                             DR-6, DR-7,
+                                                                           R2-6
+11  a 4,096-element row and a 2,048-score split in which 30% of the        DR-3
+    groups raise the maximum, fed without a stall; data in must be taken
+    in every cycle inside each descriptor
+12  the sustained workload of section 3                                    DR-1, DR-4,
+                                                                           R2-1
+=== ====================================================================== ===============
+
+2.1 Core reset
+--------------
+
+The run streams one case of LOAD_GAIN, RMSNORM, SOFTMAX and SOFTMAX_FINAL. It
+first holds ``core_rst_n`` low for about 100 ns, during which a write and a read must
+end with ERROR. It then applies minimum-length resets (7.5 ns) at every fabric
+cycle offset from the address phase of a transfer to four cycles past its
+response, once at each of two phases of the core clock, and at a different
+point of the traffic each time. The transfer alternates between a read of ID,
+which must return ``0x52560108`` if it completes OKAY, and a write to EPSILON.
+
+Every reset restarts the case. Its first descriptor and beat are offered from
+inside the reset, so they are presented in the first core cycle after it. An
+AHB-Lite read follows in the first fabric cycle after ``core_rst_n`` rises
+whenever the cut transfer has ended by then. That read may end with ERROR,
+but reads eight fabric cycles later must return ID and the EPSILON reset value,
+which shows that the cut write was not performed after the reset. The last
+restart runs to its end and must match the model.
+
+Two further pairs of resets follow each other directly: a fabric reset in the
+first fabric cycle after a core reset ends, and a core reset in the first
+cycle after a fabric reset ends, with a read of ID in that cycle. The
+specification gives no time for the bridge to leave a core reset, so the
+testbench takes eight fabric cycles (20 ns) as the bound.
+
+2.2 Fabric reset
+----------------
+
+The run streams a long case of RMSNORM and SOFTMAX with 10% stalls on data in
+and data out, and every output is checked as usual. Meanwhile
+``ahb_hresetn`` is held low for three fabric cycles at every offset from the
+address phase of a transfer to four cycles past its response, twice, so each
+offset meets both a write of statistics entry 250 and a read of EPSILON. The
+address phase of a read of ID falls in the first cycle with ``ahb_hresetn``
+high and must complete OKAY with the ID value, and a write, read-back and read
+of EPSILON follow, so a response one transfer late is seen. The run fails if
+the traffic ends before the last reset or if no reset falls inside a transfer.
+
+3 Throughput figure
+===================
+
+The workload run first writes the recurrence state and loads 4,096 gains. It
+then sends, with the sources always valid and the sinks always ready, four
+4,096-element and sixteen 128-element RMSNORM rows, 160 128-element ROPE heads
+in four batches of forty on slots 0 to 3, and one head of four 2,048-score
+SOFTMAX splits with its SOFTMAX_FINAL. The advance of each next slot is issued
+one batch of heads ahead.
+
+For each of the three streams the testbench counts the elements from the
+first to the last beat on data in and on data out, and divides by the cycles
+between them, both beats included. The least of the six rates is printed as
+``FIGURE elements_per_cycle``, and the run fails if it is below 7.9.
+
+4 Not covered
+=============
+
+The following are not checked by these runs.
+
+- The BADCOUNT saturation at 65,535, which would take 65,535 bad descriptors.
+- Outcomes that depend on one exact cycle: a FLAGS bit set in the cycle of a
+  write that clears it, and a BADCOUNT increment in the cycle of a write that
+  clears the count.
+- AHB-Lite access to a TABLE, STATE or STATS word that a running operation
+  uses, whose order is free. Concurrent accesses go to other words.
+- Bits 63:48 of a STATS entry after a SOFTMAX has written it back. They are
+  compared only where they were zero before.
+- Whether a write cut by a reset was performed, which the specification leaves
+  open. Only writes that a reset clears afterwards are compared.
+- Cycle counts that the specification gives as approximate: the AHB-Lite
+  latency, ROPE_ADVANCE, SOFTMAX_FINAL and the scale of a row. STATUS BUSY is
+  compared only while a long operation certainly runs and once it has ended.
+- The rate of rows shorter than 64 elements and the four-row limit of the row
+  queue. Such rows are checked for data only.
+- BUSY transfers, which are legal only inside a burst, and both resets held
+  at once outside the power-on reset.
+- The acknowledge inside the bridge cannot be seen at the ports, so the
+  reset runs sweep every offset rather than aim at it.
+- Scan shift and the four-state check of control outputs, which have their own
+  scripts, and the findings DR-8, DR-10 and DR-11, which the flow checks.
