@@ -195,7 +195,9 @@ EPSILON register ``eps`` (BF16, sign ignored).
    saturated or flushed as in section 2.1, and the scale is
    ``{0, exponent, r[6:0]}``.
 
-The chain takes seven multiplier issues.
+The chain takes seven multiplier issues and 34 cycles. Over every ``U`` in
+[1, 4) the value ``b`` stays below ``3 * 2^30``, so the clamp of step 7 is
+never taken, and every product fits in 64 bits.
 
 **Reciprocal (SOFTMAX_FINAL).** Inputs are ``Ms_j`` and ``A_j`` of entries
 ``base`` to ``base + count - 1``.
@@ -297,8 +299,9 @@ written back.
 ROPE_ADVANCE reads the state and step of each of the 64 frequencies from the
 recurrence store, writes the new state back and writes the BF16 cosine and sine
 of the new state to the descriptor's table slot, one table word for each four
-frequencies. It takes 256 multiplier issues and about 300 cycles with the
-multiplier otherwise idle. It has the lowest priority on the multiplier, and
+frequencies. It takes 256 multiplier issues and 332 cycles with the
+multiplier otherwise idle, and about 2,500 cycles under a full load of
+inverse square roots (scalar unit bench). It has the lowest priority on the multiplier, and
 writes the table only in cycles in which no ROPE reads it.
 
 3.6 SOFTMAX_FINAL
@@ -308,7 +311,7 @@ SOFTMAX_FINAL reads ``count`` entries from ``base``, computes the global maximum
 the aligned sum and its reciprocal (section 2.4), and writes one SHIFT record
 for each split (``h_j``, in entry order) and then one RECIP record to scalar
 out. It takes about ``2 * count + 30`` cycles with the multiplier otherwise
-idle.
+idle (63 cycles for 16 entries in the scalar unit bench).
 
 4 Ordering
 ==========
