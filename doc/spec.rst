@@ -274,7 +274,8 @@ The slot in use is copied into sixteen 128-bit slot registers as heads read
 the table, and later heads on the same slot read the registers. The registers
 hold only the words that a head has read, and other words come from the table.
 The copy is dropped when a ROPE_ADVANCE on the slot starts or an AHB-Lite write
-reaches a word of the slot. The table port is then free for ROPE_ADVANCE, so heads keep eight
+reaches a word of the slot. A head whose words are all held in the slot
+registers takes a beat in every cycle, whatever AHB-Lite does. The table port is then free for ROPE_ADVANCE, so heads keep eight
 elements per cycle across slot changes when the host issues each slot's
 advance one batch of heads ahead.
 

@@ -281,11 +281,28 @@ The following are not checked by these runs.
 - Cycle counts that the specification gives as approximate: the AHB-Lite
   latency, ROPE_ADVANCE, SOFTMAX_FINAL and the scale of a row. STATUS BUSY is
   compared only while a long operation certainly runs and once it has ended.
-- The rate of rows shorter than 64 elements and the four-row limit of the row
-  queue. Such rows are checked for data only.
+- The rate of rows shorter than 64 elements and the limits of the row queue.
+  Such rows are checked for data only.
 - BUSY transfers, which are legal only inside a burst, and both resets held
   at once outside the power-on reset.
 - The acknowledge inside the bridge cannot be seen at the ports, so the
   reset runs sweep every offset rather than aim at it.
 - Scan shift and the four-state check of control outputs, which have their own
   scripts, and the findings DR-8, DR-10 and DR-11, which the flow checks.
+
+The mutation run of the sign-off command leaves the survivors below. Each was
+read against the RTL, and none can be caught at the ports by a short bench
+run.
+
+- A stuck start condition in the fabric half of the bridge, which lets a
+  request rise in the cycle in which the reset episode ends, one cycle early.
+  The core half is already running then, so nothing at the ports changes.
+- An index bit of the statistics read pipeline in ``vpu_softmax_state``. Only
+  one statistics read is outstanding at a time, so both stages of the index
+  hold the same value whenever read data arrives.
+- One carry bit of a partial-product row of the scalar multiplier. It changes
+  a result only when the low 31 bits of a product carry across bit 31, about
+  once in 65,536 products.
+- An inverted clock on the gate of one slot register word. In a simulation
+  without delays the word is loaded half a cycle early with the same value.
+

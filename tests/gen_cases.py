@@ -347,6 +347,10 @@ def run_rmsnorm():
     rmsnorm(zero, [0x0000] * 8)
     rmsnorm(zero, [0x0000] * 16, inv_length=0)
     rmsnorm(zero, activations(rng, 128))
+
+    # Tiny rows, each exponent bit alone in every lane
+    for exponent in (1, 2, 4, 8, 16, 32, 64, 128):
+        rmsnorm(zero, [(rng.randint(0, 1) << 15) | (exponent << 7) | rng.randint(0, 127) for _ in range(8)])
     zero.run()
 
     # Large EPSILON with its sign set, which is ignored
@@ -487,6 +491,13 @@ def run_softmax():
     case.add(descriptor.softmax(8, 101, False), beats_of(score_split(rng, 8, start=100)))
     case.add(descriptor.softmax(8, 102, False), beats_of(score_split(rng, 8, start=-5)))
     case.add(descriptor.softmax_final(50, 3))
+
+    # Continued one-group splits back to back, each from its own stored state
+    for entry in range(110, 118):
+        write_stats(case, entry, rng.randint(-40, 40), rng.randint(1 << 16, 1 << 24))
+    for entry in range(110, 118):
+        case.add(descriptor.softmax(8, entry, False), beats_of(score_split(rng, 8, start=rng.randint(-45, 45))))
+    case.add(descriptor.softmax_final(110, 8))
     case.add(descriptor.softmax_final(103, 1))
     case.add(descriptor.softmax_final(104, 2))
 
@@ -747,6 +758,16 @@ def run_loop():
     rmsnorm(case, activations(rng, 4096))
     case.add(descriptor.softmax(2048, 0, True), beats_of(score_split(rng, 2048, rise_fraction=0.3)))
     case.add(descriptor.softmax_final(0, 1))
+
+    # Heads on a held slot take a beat every cycle under AHB-Lite table reads
+    write_table_slot(case, 3, table_pairs(17))
+    for _ in range(64):
+        case.add(descriptor.rope(128, 3), beats_of(head(rng, 128)))
+    case.target = case.mid
+    case.expect(WAIT_IN, 0, case.in_beats_before(len(case.descriptors) - 63))
+    for index in range(48):
+        case.read(table_address(3, index % 16, index % 4))
+    case.target = case.pre
     result = case.run()
     rises = rescale_count(result.records)
     if rises < 2048 // 8 // 4:
