@@ -10,9 +10,8 @@ Roraima-VPU design review
 1 Scope
 =======
 
-The plan was read against the requirements by reviewers who had no part in it,
-each looking for one kind of fault: ordinary operation, limits, errors and mode
-changes, and the budgets. A second reading of the plan added the cases R2-1 to
+The plan was read against the requirements for four kinds of fault: ordinary
+operation, limits, errors and mode changes, and the budgets. A second reading of the plan added the cases R2-1 to
 R2-6. Each fault below has its failing case, the fix now in the specification,
 and the bench run or flow run that covers it. Bench runs are named as in the
 Roraima-VPU test plan.

@@ -1,0 +1,148 @@
+# ---------------------------------------------------------------------------
+# Makefile    Build, placement and CI of roraima_vpu
+# ---------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      := roraima_vpu
+BUILD_DIR   := build/$(DESIGN)
+LOG_DIR     := $(BUILD_DIR)/logs
+DESIGN_JSON ?= design.json
+FLOW_SDC    ?= constraints/$(DESIGN).func.sdc
+
+export BUILD_DIR FLOW_SDC
+
+RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+OPENROAD    := openroad -exit -no_init
+THREADS     := 8    # OpenROAD takes the same count from flow/settings.tcl
+SIGNOFF     := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn taps global_place place clean_place
+synth:        $(BUILD_DIR)/1_synth.v
+floorplan:    $(BUILD_DIR)/2_floorplan.odb
+pdn:          $(BUILD_DIR)/3_pdn.odb
+taps:         $(BUILD_DIR)/4_taps.odb
+global_place: $(BUILD_DIR)/5_global_place.odb
+place:        $(BUILD_DIR)/6_detail_place.odb
+
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a fresh checkout dates every file anew. Each stage depends on a
+# stamp that is rewritten only when the hashes of its inputs differ.
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+INPUTS_1_synth        = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+INPUTS_2_floorplan    = flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+INPUTS_3_pdn          = flow/pdn.tcl $(FLOW_COMMON)
+INPUTS_4_taps         = flow/taps.tcl $(FLOW_COMMON)
+INPUTS_5_global_place = flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON)
+INPUTS_6_detail_place = flow/detail_place.tcl $(FLOW_COMMON)
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sha
+	@mkdir -p $(LOG_DIR)
+	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMP_DIR)/2_floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMP_DIR)/3_pdn.sha
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+$(BUILD_DIR)/4_taps.odb: $(BUILD_DIR)/3_pdn.odb $(STAMP_DIR)/4_taps.sha
+	$(OPENROAD) flow/taps.tcl 2>&1 | tee $(LOG_DIR)/4_taps.log
+
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_taps.odb $(STAMP_DIR)/5_global_place.sha
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/5_global_place.log
+
+$(BUILD_DIR)/6_detail_place.odb: $(BUILD_DIR)/5_global_place.odb $(STAMP_DIR)/6_detail_place.sha
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG_DIR)/6_detail_place.log
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+.PHONY: image
+image: runs/$(DESIGN)_placed.png
+
+runs/$(DESIGN)_placed.png: $(BUILD_DIR)/6_detail_place.odb scripts/layout_image.py
+	rm -f $@
+	klayout -zz -r scripts/layout_image.py -rd layout=$(BUILD_DIR)/6_detail_place.def -rd image=$@ \
+	    > $(LOG_DIR)/image.log 2>&1
+	test -s $@
+
+clean_place:
+	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+PLACED := $(BUILD_DIR)/5_global_place.odb
+BAD_FLOORPLAN := tests/cases/floorplan_data_out_west.tcl
+
+.PHONY: check-floorplan check-floorplan-bad early
+check-floorplan: $(PLACED)
+	python3 scripts/check_floorplan.py $(PLACED)
+
+# Settings that move data out to the west edge must be refused, for that reason
+check-floorplan-bad: $(PLACED)
+	@if python3 scripts/check_floorplan.py $(PLACED) --settings $(BAD_FLOORPLAN) \
+	        --report $(BUILD_DIR)/reports/floorplan_bad.json > $(BUILD_DIR)/reports/floorplan_bad.txt; then \
+	    echo "the floorplan check passed $(BAD_FLOORPLAN)"; exit 1; \
+	fi
+	grep "FAIL  settings: pin group data_out" $(BUILD_DIR)/reports/floorplan_bad.txt
+
+early: $(PLACED)
+	$(SIGNOFF) --early $(PLACED)
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-model ci-flow
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci_function
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-flow: synth floorplan pdn taps global_place
+
+# Every step runs, so that one failure does not hide the others. The
+# function and model steps run beside the flow, which is mostly one thread.
+CI_SIDE_STEPS := ci-function ci-model
+CI_FLOW_STEPS := ci-flow early check-floorplan check-floorplan-bad
+
+ci:
+	@mkdir -p $(LOG_DIR)
+	@( failed=0; \
+	  for step in $(CI_SIDE_STEPS); do \
+	      echo "==== $$step"; \
+	      $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
+	  done; echo $$failed > $(LOG_DIR)/ci_side.failed ) > $(LOG_DIR)/ci_side.log 2>&1 & \
+	side=$$!; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
+	done; \
+	wait $$side || true; cat $(LOG_DIR)/ci_side.log; \
+	side_failed=$$(cat $(LOG_DIR)/ci_side.failed 2>/dev/null || echo 1); \
+	failed=$$((failed + side_failed)); \
+	echo "$$(( $(words $(CI_SIDE_STEPS) $(CI_FLOW_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+include flow/backend.mk

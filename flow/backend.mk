@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# backend.mk    Clock tree, routing, final and hand-off views
+# ---------------------------------------------------------------------------
+
+VIEW_DIR     := $(BUILD_DIR)/views
+BACKEND_TCL  := flow/settings_backend.tcl $(FLOW_COMMON)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+.PHONY: cts global_route detail_route eco final
+cts:          $(BUILD_DIR)/7_cts.odb
+global_route: $(BUILD_DIR)/8_global_route.odb
+detail_route: $(BUILD_DIR)/9_detail_route.odb
+eco:          $(BUILD_DIR)/10_eco.odb
+final:        $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb flow/cts.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/7_cts.log
+
+$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/8_global_route.log
+
+$(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/9_detail_route.log
+
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb flow/eco.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/10_eco.log
+
+# final.odb, final.def, final.v, final.spef and the IR report come with it
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_eco.odb flow/final.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+	test -s $@
+
+.PHONY: routed_image
+routed_image: runs/$(DESIGN)_routed.png
+
+runs/$(DESIGN)_routed.png: $(BUILD_DIR)/final.gds
+	cp $(BUILD_DIR)/final.png $@
+
+# ---------------------------------------------------------------------------
+# Static IR drop
+# ---------------------------------------------------------------------------
+
+.PHONY: ir
+ir: $(BUILD_DIR)/final.gds
+	cat $(BUILD_DIR)/reports/final_ir.rpt
+	! grep -q ' over the ' $(BUILD_DIR)/reports/final_ir.rpt
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: views
+views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib
+
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.gds flow/view_abstract.tcl $(BACKEND_TCL)
+	$(OPENROAD) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/view_abstract.log
+
+# Each corner is written in a session of its own
+$(VIEW_DIR)/$(DESIGN)_SS.lib: $(BUILD_DIR)/final.gds flow/view_liberty.tcl $(BACKEND_TCL)
+	VIEW_CORNER=slow $(OPENROAD) flow/view_liberty.tcl 2>&1 | tee $(LOG_DIR)/view_liberty_slow.log
+
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(BUILD_DIR)/final.gds flow/view_liberty.tcl $(BACKEND_TCL)
+	VIEW_CORNER=fast $(OPENROAD) flow/view_liberty.tcl 2>&1 | tee $(LOG_DIR)/view_liberty_fast.log

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# detail_route.tcl    Detailed routing, filler cells and checks
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings_backend.tcl
+set ::clock_tree_built 1
+read_checkpoint 8_global_route
+set_propagated_clock [all_clocks]
+set_layers
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc $build_dir/reports/9_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+puts "routing violations: $violations"
+if {$violations > 0} {
+    write_checkpoint 9_detail_route_failed
+    error "$violations routing violations remain, see reports/9_route_drc.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Filler cells and supplies
+# ---------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
+report_design_area
+write_checkpoint 9_detail_route
+
+# ---------------------------------------------------------------------------
+# Extraction and timing
+# ---------------------------------------------------------------------------
+
+# After the checkpoint, because extraction drops the router's patches from
+# the session. The ECO stage reads this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/9_detail_route.spef
+foreach corner [dict keys $lib_corners] {
+    read_spef -corner $corner $build_dir/9_detail_route.spef
+}
+report_stage 9_detail_route
+
+utl::redirectFileBegin $build_dir/reports/9_detail_route_hold.rpt
+foreach corner [dict keys $lib_corners] {
+    puts "$corner hold: worst slack [format %.1f [sta::worst_slack -min -scene $corner]] ps,\
+          total negative slack [format %.1f [sta::total_negative_slack -min -scene $corner]] ps"
+}
+report_checks -path_delay min -group_path_count 5 -format end
+utl::redirectFileEnd

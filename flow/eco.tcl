@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------------------
+# eco.tcl    Timing ECO on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings_backend.tcl
+set ::clock_tree_built 1
+read_checkpoint 9_detail_route
+set_propagated_clock [all_clocks]
+set_layers
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+
+# The SPEF comes from the routing stage, which extracted it after writing
+# its database. Extraction in this session would drop the router's patches.
+foreach corner [dict keys $lib_corners] {
+    read_spef -corner $corner $build_dir/9_detail_route.spef
+}
+report_stage 10_eco_before_repair
+
+proc worst_slacks {} {
+    set found {}
+    foreach corner [dict keys $::lib_corners] {
+        dict set found $corner setup [sta::worst_slack -max -scene $corner]
+        dict set found $corner hold  [sta::worst_slack -min -scene $corner]
+    }
+    return $found
+}
+
+# Hold is judged with scan_en free, so that the shift paths count too
+unset_case_analysis [get_ports $scan_enable_port]
+set before [worst_slacks]
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "before the ECO: $before"
+
+set needed 0
+dict for {corner slacks} $before {
+    if {[dict get $slacks setup] < $eco_setup_margin_ps || [dict get $slacks hold] < $eco_hold_margin_ps} {
+        set needed 1
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Nets are compared by their pins before and after, so that every net that
+# the repair touched loses its wires and is routed again.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+if {$needed} {
+    remove_fillers
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend fixed $inst }
+    }
+    set pins_before [net_pins]
+    global_route -start_incremental
+
+    # Hold buffers are kept out of SLVT, which is capped and left to setup
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $repair_buffer_share
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $dont_use
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
+
+    # Only new and resized cells move in legalization
+    foreach inst $fixed { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $fixed {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    set pins_after [net_pins]
+    set rerouted 0
+    dict for {name pins} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "nets to route again: $rerouted"
+    global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
+    global_connect
+
+    # The router can stop on a pin without an access point (DRT-1231) on
+    # a net that the repair did not touch. That net loses its wires and
+    # the route is run again.
+    set attempts 0
+    while {[catch {
+        detailed_route -output_drc $build_dir/reports/10_eco_route_drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+            -droute_end_iter $route_end_iteration -verbose 1
+    } message]} {
+        incr attempts
+        if {$attempts > 3 || ![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin]} {
+            error $message
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error $message
+        }
+        puts "route again without the wires of [[$iterm getNet] getName]"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "routing violations after the ECO: $violations"
+    if {$violations > 0} {
+        write_checkpoint 10_eco_failed
+        error "$violations routing violations remain, see reports/10_eco_route_drc.rpt"
+    }
+
+    filler_placement $filler_cells
+    global_connect
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check_placement -verbose
+check_supply_pins
+write_checkpoint 10_eco
+puts "ECO [expr {$needed ? "applied" : "not needed"}]"

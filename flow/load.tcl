@@ -1,0 +1,172 @@
+# ---------------------------------------------------------------------------
+# load.tcl    Libraries and checks shared by the OpenROAD stages
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+set flow_sdc  $::env(FLOW_SDC)
+file mkdir $build_dir/reports
+set_thread_count $threads
+source $platform_dir/liberty_suppressions.tcl
+
+# ---------------------------------------------------------------------------
+# Liberty by corner
+# ---------------------------------------------------------------------------
+
+define_corners {*}[dict keys $lib_corners]
+dict for {corner code} $lib_corners {
+    foreach vt [list $vt_primary $vt_repair] {
+        foreach group $lib_groups {
+            read_liberty -corner $corner [liberty_file $group $vt $code]
+        }
+    }
+    read_liberty -corner $corner [liberty_file INVBUF $vt_driver $code]
+    foreach master $macro_masters {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Checkpoints
+# ---------------------------------------------------------------------------
+
+proc read_checkpoint {name} {
+    global build_dir
+    read_db $build_dir/$name.odb
+    read_constraints
+}
+
+proc write_checkpoint {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+proc set_layers {} {
+    global platform_dir min_routing_layer max_routing_layer min_clock_layer routing_adjustment
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set_routing_layers -clock $min_clock_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+}
+
+# Each port group keeps to its own stretch of its edge
+proc place_pins_by_side {} {
+    global pin_groups pin_layer_horizontal pin_layer_vertical core_margin
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set die_width  [expr {double([$die dx]) / $dbu}]
+    set die_height [expr {double([$die dy]) / $dbu}]
+    set port_names [lmap bterm [$block getBTerms] { $bterm getName }]
+    foreach {group spec} $pin_groups {
+        lassign $spec side span patterns
+        set names {}
+        foreach pattern $patterns {
+            set found [lsearch -all -inline -glob $port_names $pattern]
+            if {![llength $found]} { error "pin group $group: no port matches $pattern" }
+            lappend names {*}$found
+        }
+        lassign $span from to
+        switch $side {
+            west  { set region "left:[expr {$from * $die_height}]-[expr {$to * $die_height}]" }
+            east  { set region "right:[expr {$from * $die_height}]-[expr {$to * $die_height}]" }
+            south { set region "bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]" }
+            north { set region "top:[expr {$from * $die_width}]-[expr {$to * $die_width}]" }
+            default { error "pin group $group: unknown side $side" }
+        }
+        set_io_pin_constraint -pin_names $names -region $region
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance [expr {2 * $core_margin}] -min_distance 0.192
+}
+
+# ---------------------------------------------------------------------------
+# Checks that stop a stage
+# ---------------------------------------------------------------------------
+
+# OpenSTA only warns on a name that matches nothing, so the warnings are
+# caught here and stop the stage.
+proc read_constraints {} {
+    global flow_sdc
+    utl::teeStringBegin
+    read_sdc $flow_sdc
+    set log [utl::teeStringEnd]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $log]
+    if {[llength $unmatched]} {
+        error "$flow_sdc names objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+proc check_constraints {} {
+    # no_input_delay no_output_delay multiple_clock no_clock unconstrained loops generated_clocks
+    set errors [sta::check_timing_cmd 0 0 0 1 1 1 0]
+    if {[llength $errors]} {
+        set lines {}
+        foreach found $errors { lappend lines [join [lrange $found 0 20] "\n  "] }
+        error "timing checks failed:\n[join $lines \n]"
+    }
+}
+
+proc check_supply_pins {} {
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend missing [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] supply pins are unconnected: [lrange $missing 0 9]"
+    }
+}
+
+# Macros must be fixed, inside the core, on the manufacturing grid, in the
+# planned orientation and clear of each other.
+proc check_macros {} {
+    global macro_orientation
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set problems {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} { lappend problems "$name is not fixed" }
+        if {[$inst getOrient] ne $macro_orientation} { lappend problems "$name is [$inst getOrient]" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend problems "$name is off the manufacturing grid" }
+        foreach {other x0 y0 x1 y1} $boxes {
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend problems "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {![llength $boxes]} { lappend problems "no macro is placed" }
+    if {[llength $problems]} { error "illegal macro placement:\n[join $problems \n]" }
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+proc report_stage {name} {
+    global build_dir
+    set file $build_dir/reports/$name.rpt
+    utl::redirectFileBegin $file
+    foreach corner [dict keys $::lib_corners] {
+        set worst [sta::worst_slack -max -scene $corner]
+        set total [sta::total_negative_slack -max -scene $corner]
+        puts "$corner setup: worst slack [format %.1f $worst] ps, total negative slack [format %.1f $total] ps"
+    }
+    report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 -scenes slow
+    report_design_area
+    utl::redirectFileEnd
+}

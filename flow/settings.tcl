@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------------------
+# settings.tcl    Flow settings of roraima_vpu by stage
+# ---------------------------------------------------------------------------
+
+set design          roraima_vpu
+set threads         8
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set lef_dir         $platform_dir/lef
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+# LVT comes first and gives the flops, ties and clock buffers. SLVT is for
+# timing repair only. RVT is read for the port driver named in the SDC.
+set vt_primary      L
+set vt_repair       SL
+set vt_driver       R
+
+set lib_groups      {AO INVBUF OA SEQ SIMPLE}
+set lib_dates       {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set lib_corners     {slow SS fast FF}
+set macro_masters   {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs       [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+                          $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+
+proc liberty_file {group vt corner} {
+    global lib_dir lib_dates
+    set date [dict get $lib_dates $group]
+    set name $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib
+    if {[file exists $name.gz]} { return $name.gz }
+    return $name
+}
+
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set min_buffer      {BUFx2_ASAP7_75t_L A Y}
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+set synth_period_ps     1000
+set synth_driver        BUFx2_ASAP7_75t_L
+set synth_load_ff       3.9
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Growth from synthesis to the placed and repaired block
+set placed_growth       1.16
+set tap_area            260.0
+set utilization         0.53
+set aspect_ratio        1.4
+set core_margin         2.16
+
+set site                asap7sc7p5t
+set row_height          0.270
+set site_width          0.054
+
+# Macro row along the north edge, west to east, found by master and name
+set macro_orientation   R0
+set macro_channel       7.02
+set macro_halo          1.08
+set macro_stack_gap     2.16
+set macro_columns       {
+    {u_rowbuf0}
+    {u_rowbuf1}
+    {u_rowbuf2}
+    {u_rowbuf3}
+    {u_gain0}
+    {u_gain1}
+    {u_rope_table}
+    {u_softmax_stats u_rope_state}
+}
+
+# Pin sides by port group; south groups share the edge by fraction
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_groups {
+    data_in      {west  {0.00 1.00} {in_*}}
+    data_out     {east  {0.00 1.00} {out_* scal_*}}
+    scan         {south {0.02 0.22} {scan_*}}
+    descriptors  {south {0.24 0.54} {desc_*}}
+    clocks       {south {0.56 0.62} {core_clk core_rst_n fabric_clk}}
+    ahb          {south {0.64 0.98} {ahb_*}}
+}
+
+# Reserved M7 bands for the top level, one third of the tracks
+set reserved_layer      M7
+set reserved_fraction   [expr {1.0 / 3.0}]
+set reserved_pitch      15.36
+
+# Scan
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L    SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L    SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L    SDFHx3_ASAP7_75t_L
+}
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_out_buffer     BUFx2_ASAP7_75t_L
+set scan_chains         {core_clk 15 fabric_clk 1}
+set asynchronous_ports  {core_rst_n}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_width            0.12
+set m5_pitch            5.4
+set m5_offset           0.300
+set m6_width            0.288
+set m6_pitch            5.4
+set m6_offset           0.513
+set m7_stack_width      0.544
+set m8_width            1.6
+set m8_pitch            10.8
+set m9_width            1.6
+set m9_pitch            21.6
+set m9_offset           5.4
+set cut_pitch_m6_m7     {0.34 0.08}
+set cut_pitch_m8_m9     0.114
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+set min_clock_layer     M4
+set routing_adjustment  0.25
+set place_density       0.62
+set pin_pass_overflow   0.4
+set setup_margin_ps     0
+set slvt_cell_limit     0.28

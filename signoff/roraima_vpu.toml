@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# roraima_vpu.toml    Sign-off configuration of the flat block
+# ---------------------------------------------------------------------------
+
+include = "signoff/roraima_vpu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/roraima_vpu/1_synth.v"
+odb   = "build/roraima_vpu/final.odb"
+gds   = "build/roraima_vpu/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/roraima_vpu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/roraima_vpu.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The kit's fakeram models OR each write into the old word, and the 128x64
+# one is an empty stub, so the project's own models are named.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, taken through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host.u_bridge.request_reg", "u_host.u_bridge.acknowledge_reg",
+          "u_host.u_bridge.fabric_status_reg", "u_host.u_bridge.core_status_reg"]
+reason = "four-phase request and acknowledge of the bridge and the reset status of each half"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_slave.host_address[*]_reg", "u_host.u_slave.host_write_reg", "u_host.u_bridge.write_data[*]_reg"]
+to     = ["u_host.u_bridge.access_address[*]_reg", "u_host.u_bridge.access_write_reg",
+          "u_host.u_bridge.access_write_data[*]_reg"]
+reason = "address, direction and write data held by the fabric half until the core has taken the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_csr.access_read_data[*]_reg", "u_host.u_bridge.response_error_reg"]
+to     = ["u_host.u_bridge.host_read_data[*]_reg", "u_host.u_bridge.host_error_reg"]
+reason = "read data and response held by the core half until the fabric has taken the synchronized acknowledge"
