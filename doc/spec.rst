@@ -412,6 +412,9 @@ qualified by a reset control bit.
   accepts a transfer in that cycle.
 - Each reset must be held low for at least three ``fabric_clk`` cycles
   (7.5 ns).
+- At power-up both resets must be held low together for at least 64
+  ``fabric_clk`` cycles (160 ns). The bridge then leaves any power-up state,
+  and the first transfer after HRESETn rises completes normally.
 
 What a reset of one domain alone does is given below.
 
@@ -465,6 +468,14 @@ runs as follows.
   fabric cycles, and then ends every transfer with ERROR at once.
 - A fabric reset during a core-side access lets the access finish, and the
   core half leaves its episode only once the register block is idle.
+
+Each status line is set from its half's phase in every cycle, so a power-up
+state in which the two disagree lasts one cycle. Power-up can still leave one
+half waiting for the far line to fall while the other waits for it to rise.
+A half that waits for the far line to fall and sees it high for 32 of its own
+cycles therefore starts a new episode of its own. In a normal episode the far
+half falls well within that time, and a late new episode only makes the far
+half wait a little longer.
 
 6.4 Scan
 --------

@@ -174,12 +174,16 @@ Run Content                                                                Findi
     128-element and six 64-element rows back to back; rows of 8 to 4,096
     elements with zeros, exponent 255, largest and smallest values and
     INVLEN of 0 and of another length; LOAD_GAIN right behind a
-    4,096-element row; EPSILON of zero and of -1.0
+    4,096-element row; EPSILON of zero and of -1.0; under zero EPSILON,
+    rows of 8 and 64 elements with INVLEN of 1 to 40,000, so the low
+    bits of the mean product reach the scale
 2   STATE and TABLE by AHB-Lite; every length class on one slot; two       DR-4, DR-13,
     advances of one slot around its heads; a slot change during an         R2-5
     advance; RMSNORM rows while an advance runs; the first head of a slot
     paused for 600 cycles in mid-head with the next advance of that slot
-    queued
+    queued; three heads admitted, the second on the slot of a queued
+    advance, while the first pauses for 600 cycles on words held in the
+    slot registers
 3   one-group SOFTMAX on entries X, Y, X with SOFTMAX_FINAL behind; an     DR-3, DR-5,
     entry evicted and revisited; one head in four splits and the final     R2-2, R2-3,
     right after the last; continued splits from stored and AHB-Lite        R2-4
@@ -204,8 +208,9 @@ Run Content                                                                Findi
 10  fabric resets in mid-traffic (section 2.2)                             DR-6, DR-7,
                                                                            R2-6
 11  a 4,096-element row and a 2,048-score split in which 30% of the        DR-3
-    groups raise the maximum, fed without a stall; data in must be taken
-    in every cycle inside each descriptor
+    groups raise the maximum, 64 ROPE heads on a held slot under
+    AHB-Lite table reads, and five new 128-score splits with a
+    ROPE_ADVANCE after the second, all fed without a stall (section 2.3)
 12  the sustained workload of section 3                                    DR-1, DR-4,
                                                                            R2-1
 === ====================================================================== ===============
@@ -247,6 +252,24 @@ address phase of a read of ID falls in the first cycle with ``ahb_hresetn``
 high and must complete OKAY with the ID value, and a write, read-back and read
 of EPSILON follow, so a response one transfer late is seen. The run fails if
 the traffic ends before the last reset or if no reset falls inside a transfer.
+
+2.3 Loop run
+------------
+
+The loop run keeps every source valid and every sink ready. Data in must then
+be taken in every cycle inside a descriptor, and also across the boundary
+between two streamed descriptors of one kind where no ordering rule holds the
+second one back. The testbench applies this rule in two cases.
+
+- A ROPE head follows a head on the same slot with at least as many elements,
+  with no descriptor between them.
+- A new SOFTMAX split follows a new split, on an entry that none of the four
+  splits before it used, with nothing between them except the only
+  ROPE_ADVANCE of the case.
+
+The splits behind the advance carry its slot in bits 23:20, which SOFTMAX does
+not use, so they must not wait for it. RMSNORM rows are left out, because the
+ring and the row queue can hold them back.
 
 3 Throughput figure
 ===================
@@ -290,19 +313,65 @@ The following are not checked by these runs.
 - Scan shift and the four-state check of control outputs, which have their own
   scripts, and the findings DR-8, DR-10 and DR-11, which the flow checks.
 
-The mutation run of the sign-off command leaves the survivors below. Each was
-read against the RTL, and none can be caught at the ports by a short bench
-run.
+5 Mutation survivors
+====================
 
-- A stuck start condition in the fabric half of the bridge, which lets a
-  request rise in the cycle in which the reset episode ends, one cycle early.
-  The core half is already running then, so nothing at the ports changes.
-- An index bit of the statistics read pipeline in ``vpu_softmax_state``. Only
-  one statistics read is outstanding at a time, so both stages of the index
-  hold the same value whenever read data arrives.
-- One carry bit of a partial-product row of the scalar multiplier. It changes
-  a result only when the low 31 bits of a product carry across bit 31, about
-  once in 65,536 products.
-- An inverted clock on the gate of one slot register word. In a simulation
-  without delays the word is loaded half a cycle early with the same value.
+The mutation run of the sign-off command left seven survivors, which were
+each read against the RTL to find what they change at the ports. Three are
+now caught by stimulus added for them, three cannot change any port, and one
+changes only a cycle that the specification does not fix. The run therefore
+leaves four survivors.
 
+The survivors, their effect and their status are given below.
+
+============================== ================================================== ===========
+Mutant                         Effect at the ports and cover                      Status
+============================== ================================================== ===========
+``vpu_cdc_bridge``, reset and  ``write_data`` is also loaded while a transfer     equivalent
+phase terms of                 waits in a reset episode, but only while
+``fabric_start`` stuck at 1    ``request`` is low. The request still rises only
+                               in PHASE_RUN, where ``write_data`` is loaded
+                               again, and a fabric reset clears ``host_valid``
+                               as it drops the request. The core half therefore
+                               always takes the value loaded as the request
+                               rose.
+``vpu_softmax_state``,         ``read_index`` changes only when a SOFTMAX is      equivalent
+``arriving_index[1]`` read as  admitted, and none is admitted while a
+``arriving_index[0]`` for      statistics read is pending, so both stages hold
+``slot_max``                   the same index whenever read data arrives.
+``vpu_scalar_multiplier``,     Every product is off by 2^15. With the usual       caught by
+bit 15 of ``level3_rows[1]``   INVLEN the mean product is above 2^40, and the     run 1
+inverted                       other products are shifted right by 30 or 31, so
+                               the error is truncated away. Run 1 adds rows
+                               under zero EPSILON with INVLEN of 1 to 40,000,
+                               which keep the mean product small.
+``vpu_clock_gate``, clock of   The word loads on the falling edge before the      equivalent
+the gate of slot register      rising edge at which it would load, with the       without
+word 2 inverted                same enable and data. In that cycle the lane       delays
+                               takes the table data, and the next head to read
+                               the word does so at least three cycles later.
+                               ``scan_en`` is low in every run.
+``vpu_sequencer``,             With three descriptors admitted, a ROPE_ADVANCE    caught by
+``rope_on_head_slot`` after    starts while the ROPE at position 0 or 1 still     run 2
+position 1 inverted            reads its slot. Run 2 adds a case in which the
+                               second admitted head uses the slot of the queued
+                               advance while the first pauses on held words, so
+                               the advance can rewrite the slot before that
+                               head reads it.
+``vpu_sequencer``,             After a LOAD_GAIN whose last word waits in the     survives
+``store_valid`` left out of    store register while AHB-Lite holds the gain
+``drained``                    store, the next descriptor of another kind is
+                               admitted that many cycles earlier. An RMSNORM
+                               beat still waits for the register, and ROPE and
+                               SOFTMAX do not use it, so only the cycle in which
+                               ``in_ready`` rises changes. The specification
+                               gives no cycle for it, and no test is added.
+``vpu_sequencer``,             RMSNORM, LOAD_GAIN and SOFTMAX wait for a running  caught by
+``~head_kind[KIND_ROPE]``      ROPE_ADVANCE whose slot equals their unused bits   run 11
+stuck at 0 in ``admit``        23:20. Run 11 adds new SOFTMAX splits behind an
+                               advance with its slot in those bits, and requires
+                               them to follow without a gap (section 2.3).
+============================== ================================================== ===========
+
+The equivalent entries are argued from the RTL. The sign-off command left them
+undecided and did not prove them.

@@ -60,6 +60,8 @@ module vpu_cdc_bridge (
     logic       fabric_start;
     logic       fabric_capture;
     logic       fabric_refuse;
+    logic [4:0] release_count;
+    logic       release_stuck;
 
     assign fabric_rst = ~ahb_hresetn;
 
@@ -90,6 +92,23 @@ module vpu_cdc_bridge (
     assign core_down = core_status_sync & (~core_answering | (acknowledge_sync & core_down_previous));
 
     // -----------------------------------------------------------------------
+    // Release watchdog
+    // -----------------------------------------------------------------------
+
+    // After power-up from arbitrary states, the fabric half can wait in
+    // PHASE_RELEASE for the core line to fall while the core half waits in its
+    // own episode for the fabric line to rise. A core line that stays high for
+    // 32 fabric cycles of the wait makes the fabric half raise its line again.
+    // In a normal episode the core half only waits a little longer for it.
+    always_ff @(posedge fabric_clk)
+        if ((fabric_phase == PHASE_RELEASE) & core_status_sync & ~release_stuck)
+            release_count <= release_count + 5'd1;
+        else
+            release_count <= 5'd0;
+
+    assign release_stuck = (release_count == 5'd31);
+
+    // -----------------------------------------------------------------------
     // Transfer control
     // -----------------------------------------------------------------------
 
@@ -98,7 +117,10 @@ module vpu_cdc_bridge (
     assign fabric_capture = request & acknowledge_sync;
     assign fabric_refuse = ~fabric_rst & host_valid & ~host_done & ~fabric_capture & core_down;
 
+    // The status line follows the phase, so that a power-up state in which
+    // they disagree is left after one cycle. Changes of phase set it below.
     always_ff @(posedge fabric_clk) begin
+        fabric_status <= (fabric_phase == PHASE_RESET);
         if (fabric_rst) begin
             request <= 1'b0;
             case (fabric_phase)
@@ -112,6 +134,11 @@ module vpu_cdc_bridge (
                         fabric_status <= 1'b1;
                         fabric_own_reset <= 1'b1;
                         core_status_seen <= 1'b0;
+                    end else if (release_stuck) begin
+                        fabric_phase <= PHASE_RESET;
+                        fabric_status <= 1'b1;
+                        fabric_own_reset <= 1'b1;
+                        core_status_seen <= 1'b1;
                     end
                 end
                 default: begin
@@ -134,8 +161,14 @@ module vpu_cdc_bridge (
                     end
                 end
                 PHASE_RELEASE: begin
-                    if (~core_status_sync & ~acknowledge_sync)
+                    if (~core_status_sync & ~acknowledge_sync) begin
                         fabric_phase <= PHASE_RUN;
+                    end else if (release_stuck) begin
+                        fabric_phase <= PHASE_RESET;
+                        fabric_status <= 1'b1;
+                        fabric_own_reset <= 1'b1;
+                        core_status_seen <= 1'b1;
+                    end
                 end
                 default: begin
                     if (fabric_capture) begin
@@ -190,6 +223,8 @@ module vpu_cdc_bridge (
     logic       fabric_status_sync;
     logic       core_start;
     logic       core_leave;
+    logic [4:0] core_release_count;
+    logic       core_release_stuck;
 
     vpu_sync u_request_sync (
         .clk      (clk),
@@ -202,6 +237,21 @@ module vpu_cdc_bridge (
         .data_in  (fabric_status),
         .data_out (fabric_status_sync)
     );
+
+    // -----------------------------------------------------------------------
+    // Release watchdog
+    // -----------------------------------------------------------------------
+
+    // The same deadlock can hold the core half in PHASE_RELEASE against a
+    // fabric episode that waits for the core line to rise. A fabric line that
+    // stays high for 32 core cycles of the wait starts a new core episode.
+    always_ff @(posedge clk)
+        if ((core_phase == PHASE_RELEASE) & fabric_status_sync & ~core_release_stuck)
+            core_release_count <= core_release_count + 5'd1;
+        else
+            core_release_count <= 5'd0;
+
+    assign core_release_stuck = (core_release_count == 5'd31);
 
     // -----------------------------------------------------------------------
     // Transfer control
@@ -220,10 +270,12 @@ module vpu_cdc_bridge (
     // changes only as the acknowledge rises, so it is stable whenever the
     // fabric half samples it.
     always_ff @(posedge clk) begin
+        core_status <= (core_phase == PHASE_RESET);
         if (core_hold != 3'd0)
             core_hold <= core_hold - 3'd1;
 
         if (rst) begin
+            busy <= 1'b0;
             case (core_phase)
                 PHASE_RESET: begin
                     core_own_reset <= 1'b1;
@@ -233,11 +285,18 @@ module vpu_cdc_bridge (
                         response_error <= 1'b1;
                 end
                 PHASE_RELEASE: begin
-                    if (~fabric_status_sync)
+                    if (~fabric_status_sync) begin
                         core_phase <= PHASE_RUN;
+                    end else if (core_release_stuck) begin
+                        core_phase <= PHASE_RESET;
+                        core_hold <= 3'd7;
+                        core_status <= 1'b1;
+                        core_own_reset <= 1'b1;
+                        fabric_status_seen <= 1'b1;
+                        acknowledge <= 1'b1;
+                    end
                 end
                 default: begin
-                    busy <= 1'b0;
                     if (core_hold != 3'd0) begin
                         core_phase <= PHASE_RUN;
                     end else begin
@@ -264,8 +323,16 @@ module vpu_cdc_bridge (
                     end
                 end
                 PHASE_RELEASE: begin
-                    if (~fabric_status_sync)
+                    if (~fabric_status_sync) begin
                         core_phase <= PHASE_RUN;
+                    end else if (core_release_stuck) begin
+                        core_phase <= PHASE_RESET;
+                        core_hold <= 3'd7;
+                        core_status <= 1'b1;
+                        core_own_reset <= 1'b1;
+                        fabric_status_seen <= 1'b1;
+                        acknowledge <= 1'b1;
+                    end
                 end
                 default: begin
                     if (fabric_status_sync) begin

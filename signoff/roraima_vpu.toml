@@ -41,6 +41,25 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 # ---------------------------------------------------------------------------
+# Allowed structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["scal_data[31]"]
+reason = "record types 1 to 4 use bits 30:28 only, so bit 31 of every scalar record is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[17]", "desc_data[18]", "desc_data[19]"]
+reason = "descriptor bits 19:17 lie between LENGTH and SLOT and belong to no field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only HTRANS[1] is read"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

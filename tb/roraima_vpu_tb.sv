@@ -185,6 +185,7 @@ module roraima_vpu_tb;
   logic [3:0]   in_kind   [0:MAX_IN-1];
   logic [3:0]   in_elems  [0:MAX_IN-1];
   logic         in_first  [0:MAX_IN-1];
+  int           in_gap    [0:MAX_IN-1];
   logic [3:0]   out_kind  [0:MAX_OUT-1];
   logic [3:0]   out_elems [0:MAX_OUT-1];
   int           out_gate  [0:MAX_OUT-1];
@@ -374,28 +375,77 @@ module roraima_vpu_tb;
     int op;
     int count;
     logic [63:0] d;
+    logic [63:0] earlier;
     logic [31:0] r;
     bit finished;
+    int previous;
+    int others;
+    int advances;
+    int advances_between;
+    int gap;
+    int softmax_seen;
+    logic [7:0] softmax_entries [4];
 
-    in_base  = 0;
-    out_base = 0;
-    record   = 0;
+    in_base          = 0;
+    out_base         = 0;
+    record           = 0;
+    previous         = -1;
+    others           = 0;
+    advances         = 0;
+    advances_between = 0;
+    softmax_seen     = 0;
     for (int i = 0; i < n_desc; i++) begin
       d      = desc_mem[i];
       op     = d[3:0];
       length = d[16:4];
       beats_before[i] = in_base;
-      if (descriptor_bad(d))
+      if (descriptor_bad(d)) begin
+        others = others + 1;
         continue;
+      end
       beats = (length + 7) / 8;
+
+      if (op == 5) begin
+        advances         = advances + 1;
+        advances_between = advances_between + 1;
+      end else if (op == 6) begin
+        others = others + 1;
+      end
 
       if (op >= 1 && op <= 4) begin
         if (in_base + beats > n_in)
           fail($sformatf("case %s: in.hex is shorter than its descriptors", case_name));
+
+        // Idle cycles allowed before the first beat in the loop run, or -1
+        // for no limit. No gap is allowed where no ordering rule holds the
+        // descriptor back, which is taken to be a ROPE head on the words of
+        // the head before it, or a new SOFTMAX split on an entry that no
+        // recent split used, past at most the only ROPE_ADVANCE of the case.
+        gap = -1;
+        earlier = (previous >= 0) ? desc_mem[previous] : '0;
+        if (previous >= 0 && earlier[3:0] == op && others == 0) begin
+          if (op == 3 && advances_between == 0 && d[23:20] == earlier[23:20] && length <= earlier[16:4])
+            gap = 0;
+          if (op == 4 && d[32] && earlier[32] && advances_between <= 1 && advances == advances_between) begin
+            gap = 0;
+            for (int k = 0; k < 4 && k < softmax_seen; k++)
+              if (softmax_entries[k] == d[31:24])
+                gap = -1;
+          end
+        end
+        if (op == 4) begin
+          softmax_entries[softmax_seen % 4] = d[31:24];
+          softmax_seen = softmax_seen + 1;
+        end
+        previous         = i;
+        others           = 0;
+        advances_between = 0;
+
         for (int b = 0; b < beats; b++) begin
           in_kind[in_base + b]  = op;
           in_elems[in_base + b] = (length - 8 * b >= 8) ? 4'd8 : 4'(length - 8 * b);
           in_first[in_base + b] = (b == 0);
+          in_gap[in_base + b]   = (b == 0) ? gap : 0;
         end
         in_base = in_base + beats;
       end
@@ -554,9 +604,9 @@ module roraima_vpu_tb;
       end
       if (in_valid && in_ready === 1'b1) begin
         in_fire = 1'b1;
-        if (loop_mode && !in_first[in_sent] && cycle != prev_in_cycle + 1)
-          fail($sformatf("data in beat %0d waited %0d cycles inside its descriptor", in_sent,
-                         cycle - prev_in_cycle - 1));
+        if (loop_mode && in_gap[in_sent] >= 0 && cycle - prev_in_cycle - 1 > in_gap[in_sent])
+          fail($sformatf("data in beat %0d waited %0d cycles %s", in_sent, cycle - prev_in_cycle - 1,
+                         in_first[in_sent] ? "behind a descriptor of its kind" : "inside its descriptor"));
         prev_in_cycle = cycle;
         kind = in_kind[in_sent];
         if (in_first_cycle[kind] < 0)
@@ -931,7 +981,11 @@ module roraima_vpu_tb;
              case_name, n_desc, n_in, n_out, n_scal, n_pre, n_mid, n_post, $realtime);
   endtask
 
+  // The sources go quiet before the next case is loaded, because they would
+  // otherwise offer its items from the previous case's counts.
   task automatic run_phase(input string name);
+    streams_on = 1'b0;
+    @(posedge core_clk);
     load_case(name);
     fabric_step();
     run_ops(LIST_PRE);
@@ -1202,8 +1256,8 @@ module roraima_vpu_tb;
              test_name, seed, period_ns, in_stall_pct, desc_stall_pct, out_stall_pct, scal_stall_pct,
              out_hold_cycles, out_hold_every);
 
-    // Power-on reset
-    repeat (4) fabric_step();
+    // Power-on reset, held for the specified 64 fabric cycles
+    repeat (64) fabric_step();
     #(0.31);
     core_rst_n = 1'b1;
     repeat (6) @(posedge core_clk);
