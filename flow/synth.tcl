@@ -48,14 +48,25 @@ read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$blackbox_args {*}$
 setattr -unset init
 hierarchy -check -top $design
 
+# Arrays become registers word by word before the generic passes can widen
+# or merge them, so that register names follow the RTL and equivalence
+# checking can pair them
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # ---------------------------------------------------------------------------
 # Generic synthesis
 # ---------------------------------------------------------------------------
 
-# Parallel-prefix carry for the 32-bit loops; the stock ripple map is too slow
-synth -top $design -flatten -run :fine \
+# Parallel-prefix carry for the 32-bit loops; the stock ripple map is too slow.
+# State machines keep the RTL's encoding, because a recoded bridge phase
+# register hung from some power-up states that the RTL leaves.
+synth -top $design -flatten -nofsm -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -run fine: \
+synth -top $design -nofsm -run fine: \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print

@@ -1,0 +1,92 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst    Table of flow runs of roraima_vpu
+   ---------------------------------------------------------------------------
+
+======================
+Roraima-VPU flow runs
+======================
+
+1 Runs
+======
+
+Every run below took the full RTL with eight lanes and nine macros. Setup and
+hold figures are the worst slack at the slow (SS) and fast (FF) corners in
+func mode with 5% derates, 10% on the SRAMs and the stated uncertainty. Area
+is OpenROAD's design area, macros included. A dash marks a figure that the
+stage does not give. The runs are listed below.
+
+===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
+Run   Commit       Stage reached  Setup WNS  Setup TNS  Hold WNS   Overflow  DRC     Cells     Area (um2)   Record
+                                  SS (ps)    SS (ps)    SS/FF (ps)
+===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
+S1    earlier RTL  synthesis      \-         \-         \-         \-        \-      95,457    \-           cell count, section 2
+P1    earlier RTL  placement      -25.3      -25.3      \-         \-        \-      92,122    23,846       first_placement.rst
+P2    earlier RTL  placement      -32.7      -35.8      \-         \-        \-      92,187    23,846       first_placement.rst
+P3    b133798      placement      +2.9       0          \-         \-        \-      91,381    23,846       first_placement.rst
+P4    d7faf3d      placement      +2.9       0          \-         \-        \-      91,381    23,846       section 2
+===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
+
+2 Cell count
+============
+
+The first synthesis of the full RTL (run S1, on an RTL that was changed
+before it was committed) gave 95,457 cells, of which 13,820 were flops. The
+RTL of commit d7faf3d gave 95,547 cells in run P4, of which 13,944 were flops,
+with 22,600 um2 of cells and macros. The count is
+nearly twice the estimate of 50,000, and it is set mainly by the eight lanes.
+``LANES`` stays at 8, because the specification keeps two bytes per lane per
+cycle and the sustained rate of eight elements per cycle needs all eight
+lanes. With four lanes the rate would fall to four elements per cycle, far
+below the 7.9 of the throughput goal. The count stays under the ceiling of
+100,000 cells.
+
+Run P4 repeated run P3 on a new machine with an empty build folder. Its
+placed figures equal those of P3 to the picosecond, which shows that the flow
+is repeatable at a pinned count of eight threads.
+
+3 Gate simulation and register pairing
+======================================
+
+The logic checks of the sign-off command were first run on the placed
+database of run P4 (``--only size,equiv,rtl,structure,crossings,gatesim``).
+Size, equivalence with the synthesized netlist and crossings passed. Three
+checks failed.
+
+- Structure listed one constant output and four unread inputs. Each is fixed
+  by the interface (bit 31 of every scalar record, descriptor bits 19:17 and
+  HTRANS[0]), and they are now listed with their reasons.
+- Gate simulation failed every run from two of three random starts and from
+  all ones. The first AHB-Lite transfer never completed.
+- The comparison with the RTL found 1,804 of 14,204 registers whose next
+  states differed.
+
+The hang was in the bridge and also showed in RTL simulation from random
+starts (Verilator, ``--x-initial unique``), in 2 of 7 seeds. A status line
+could power up against its phase, the core half's busy flag kept its power-up
+value through reset in two of its three phases, and the two halves could each
+wait for the other's line. Each status line now follows its phase, reset
+clears the busy flag in every phase, and a half that waits 32 of its cycles
+for the far line to fall starts a new episode. The power-on reset is now
+specified as 64 fabric cycles. The RTL then passed 300 of 300 runs from random
+starts (rmsnorm, reset_core and reset_fabric, seeds 1 to 100).
+
+Most of the register differences came from memories that synthesis had
+widened (the descriptor queue's four 64-bit entries became two 114-bit
+words), so that register names no longer paired with the RTL. Synthesis now
+maps every array to registers word by word before the generic passes. On a
+trial netlist the differences fell to 848, all in the bridge's fabric half.
+Its phase register had been recoded to one-hot, and the recoded register hung
+gate simulation from two random starts that the RTL leaves. Synthesis now
+keeps the RTL's state encoding (``-nofsm``).
+
+The table below gives the logic checks on each netlist.
+
+=============== ================= ================= =================
+Check           P4 netlist        Trial netlist     Final netlist
+=============== ================= ================= =================
+size            pass (95,538)     \-                FINAL_SIZE
+equiv           pass              pass              FINAL_EQUIV
+rtl             1,804 differ      848 differ        FINAL_RTL
+gatesim         0 of 24 items     0 of 24 items     FINAL_GATESIM
+=============== ================= ================= =================
