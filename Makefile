@@ -145,4 +145,32 @@ ci:
 	echo "$$(( $(words $(CI_SIDE_STEPS) $(CI_FLOW_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
 include flow/backend.mk
+include flow/checks.mk
+
+# The whole flow to GDS and the views, then the sign-off command in every
+# mode, corner and group, then the project's own checks. Every step runs, so
+# that one failure does not hide the others. SIGNOFF OPEN passes, because its
+# misses are listed in signoff/pending.
+SIGNOFF_STEPS := final views ir signoff-run checks checks-bad
+
+.PHONY: signoff signoff-run
+signoff-run: final
+	$(SIGNOFF)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -9,6 +9,14 @@ BACKEND_TCL  := flow/settings_backend.tcl $(FLOW_COMMON)
 # Stages
 # ---------------------------------------------------------------------------
 
+INPUTS_7_cts          = flow/cts.tcl $(BACKEND_TCL)
+INPUTS_8_global_route = flow/global_route.tcl $(BACKEND_TCL)
+INPUTS_9_detail_route = flow/detail_route.tcl $(BACKEND_TCL)
+INPUTS_10_eco         = flow/eco.tcl $(BACKEND_TCL)
+INPUTS_final          = flow/final.tcl $(BACKEND_TCL)
+INPUTS_view_abstract  = flow/view_abstract.tcl $(BACKEND_TCL)
+INPUTS_view_liberty   = flow/view_liberty.tcl $(BACKEND_TCL)
+
 .PHONY: cts global_route detail_route eco final
 cts:          $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
@@ -16,20 +24,21 @@ detail_route: $(BUILD_DIR)/9_detail_route.odb
 eco:          $(BUILD_DIR)/10_eco.odb
 final:        $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb flow/cts.tcl $(BACKEND_TCL)
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb $(STAMP_DIR)/7_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/7_cts.log
 
-$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_cts.odb $(STAMP_DIR)/8_global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/8_global_route.log
 
-$(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl $(BACKEND_TCL)
+# 9_detail_route.spef comes with it, for the ECO stage
+$(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAMP_DIR)/9_detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/9_detail_route.log
 
-$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb flow/eco.tcl $(BACKEND_TCL)
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/10_eco.log
 
 # final.odb, final.def, final.v, final.spef and the IR report come with it
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_eco.odb flow/final.tcl $(BACKEND_TCL)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 	test -s $@
 
@@ -55,12 +64,12 @@ ir: $(BUILD_DIR)/final.gds
 .PHONY: views
 views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib
 
-$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.gds flow/view_abstract.tcl $(BACKEND_TCL)
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.gds $(STAMP_DIR)/view_abstract.sha
 	$(OPENROAD) flow/view_abstract.tcl 2>&1 | tee $(LOG_DIR)/view_abstract.log
 
 # Each corner is written in a session of its own
-$(VIEW_DIR)/$(DESIGN)_SS.lib: $(BUILD_DIR)/final.gds flow/view_liberty.tcl $(BACKEND_TCL)
+$(VIEW_DIR)/$(DESIGN)_SS.lib: $(BUILD_DIR)/final.gds $(STAMP_DIR)/view_liberty.sha
 	VIEW_CORNER=slow $(OPENROAD) flow/view_liberty.tcl 2>&1 | tee $(LOG_DIR)/view_liberty_slow.log
 
-$(VIEW_DIR)/$(DESIGN)_FF.lib: $(BUILD_DIR)/final.gds flow/view_liberty.tcl $(BACKEND_TCL)
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(BUILD_DIR)/final.gds $(STAMP_DIR)/view_liberty.sha
 	VIEW_CORNER=fast $(OPENROAD) flow/view_liberty.tcl 2>&1 | tee $(LOG_DIR)/view_liberty_fast.log

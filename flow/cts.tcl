@@ -30,11 +30,60 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# The RTL's x1 gates gave each gated tree a 140 ps edge at SS. The tree
+# builder balanced them at one corner only, and at FF the rope words were
+# clocked 70 ps ahead of the free registers, which hold repair could not
+# make up on the scan paths.
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_rtl} continue
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    incr resized
+}
+puts "clock gates resized to $clock_gate_cell: $resized"
+
+# ---------------------------------------------------------------------------
+# Root buffers at the clock ports
+# ---------------------------------------------------------------------------
+
+# The tree builder puts its first buffers at the middle of the sinks, so the
+# port's own driver would carry the wire from the south edge. That cost
+# about 100 ps of insertion, and it split the gated and free trees right at
+# the port, where they share nothing for pessimism removal. Each clock port
+# therefore gets its own root buffer, placed on the row next to its pin.
+set core [$block getCoreArea]
+foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clkbuf_port_$port]
+    set root [odb::dbNet_create $block ${port}_root]
+    $root setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Trees for core_clk and fabric_clk
 # ---------------------------------------------------------------------------
 
+# Levels are balanced across the clock gates, which otherwise clocked the
+# gated lanes about 50 ps ahead of the free registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -77,10 +126,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer, driven
-# from the same net, so that it is clocked with the flops around it. The
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer. The
 # buffer stands at the leaf and not at the pin, because a long wire ahead
-# of it clocked the SRAMs about 100 ps after their flops.
+# of it clocked the SRAMs about 100 ps after their flops. It is driven from
+# the net one level above the leaf, because the leaves next to the SRAMs
+# are among the latest of the tree, and an early SRAM clock eases the 50 ps
+# hold of its inputs.
 set index 0
 foreach {pin port} $macro_clocks {
     if {![dict exists $leaves $port]} { error "no leaf buffer of the $port tree was found" }
@@ -100,7 +151,13 @@ foreach {pin port} $macro_clocks {
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set source [[$nearest findITerm A] getNet]
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+            set source [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation {*}[$nearest getLocation]
@@ -108,8 +165,59 @@ foreach {pin port} $macro_clocks {
     puts "[[$pin getInst] getName]/$macro_clock_pin beside [$nearest getName], [format %.1f [expr {double($best) / $dbu}]] um away"
     incr index
 }
+# ---------------------------------------------------------------------------
+# Late clock for the data-in handshake registers
+# ---------------------------------------------------------------------------
+
+# in_valid arrives 550 ps after the mean register clock and passes twelve
+# SLVT gates to the beat counter and in_ready. The derates on the tree
+# cost that path about 40 ps, which sizing cannot win back, so these
+# registers are clocked later through a short buffer chain. Their own
+# outputs have over 90 ps to spare, and the chain keeps them within the
+# port skew limit.
+set late {}
+foreach inst [$block getInsts] {
+    foreach pattern $late_clock_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set pin [$inst findITerm CLK]
+            dict lappend late [[$pin getNet] getName] $pin
+        }
+    }
+}
+if {![dict size $late]} { error "no register matches $late_clock_registers" }
+set index 0
+dict for {name pins} $late {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set source [$block findNet $name]
+    for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_clock_buffer] clkbuf_late_${index}_$stage]
+        set net [odb::dbNet_create $block clknet_late_${index}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source $net
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $source
+    }
+    puts "[llength $pins] registers on $name clocked through $late_clock_stages $late_clock_buffer"
+    incr index
+}
+
 global_connect
 detailed_placement
+write_checkpoint 7_cts_tree
 
 # ---------------------------------------------------------------------------
 # Constraints on the built tree
@@ -122,6 +230,7 @@ set_propagated_clock [all_clocks]
 check_constraints
 estimate_parasitics -placement
 report_stage 7_cts_before_repair
+report_clock_arrivals 7_cts_before_repair
 
 # ---------------------------------------------------------------------------
 # Timing repair at both corners
@@ -131,8 +240,14 @@ repair_timing -setup -setup_margin $setup_margin_ps
 
 # Hold is repaired with scan_en free, so that the shift paths from QN to SI
 # get their buffers too. The functional case is set again afterwards.
+# SLVT is left to setup repair, since its share is capped. The delay cells
+# are freed for hold alone, where one replaces several buffers.
 unset_case_analysis [get_ports $scan_enable_port]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 global_connect
@@ -146,6 +261,7 @@ estimate_parasitics -placement
 check_placement -verbose
 check_supply_pins
 report_stage 7_cts
+report_clock_arrivals 7_cts
 
 utl::redirectFileBegin $build_dir/reports/7_cts_clock.rpt
 foreach corner [dict keys $lib_corners] {

@@ -9,12 +9,15 @@ read_checkpoint 8_global_route
 set_propagated_clock [all_clocks]
 set_layers
 
+# Detailed routing is most of the run and scales past eight threads. The
+# count is pinned, because the router's result depends on it.
+set_thread_count 12
+
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
 detailed_route -output_drc $build_dir/reports/9_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
 
 set violations [drt::detailed_route_num_drvs]

@@ -33,7 +33,7 @@ proc worst_slacks {} {
 }
 
 # Hold is judged with scan_en free, so that the shift paths count too
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 set before [worst_slacks]
 set_case_analysis 0 [get_ports $scan_enable_port]
 puts "before the ECO: $before"
@@ -67,28 +67,49 @@ proc net_pins {} {
 
 if {$needed} {
     remove_fillers
-    set fixed {}
+    set masters_before {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { lappend fixed $inst }
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     set pins_before [net_pins]
     global_route -start_incremental
 
     # Hold buffers are kept out of SLVT, which is capped and left to setup
-    unset_case_analysis [get_ports $scan_enable_port]
+    free_scan_enable
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $repair_buffer_share
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $dont_use
     set_case_analysis 0 [get_ports $scan_enable_port]
+
+    # Flops are not sized (SDF* is not used by repair), so a flop at a
+    # failing setup endpoint takes its SLVT twin here. The twin has the same
+    # layout and a shorter setup time.
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regsub {^(SDF\S+)_L$} $master {\1_SL} twin]} continue
+        set pin [sta::find_pin "[$inst getName]/D"]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        if {[get_property $pin slack_max] >= $eco_setup_margin_ps} continue
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped
+    }
+    puts "flops swapped to SLVT: $swapped"
     repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
 
     # Only new and resized cells move in legalization
-    foreach inst $fixed { $inst setPlacementStatus LOCKED }
-    detailed_placement
-    foreach inst $fixed {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
     set pins_after [net_pins]
     set rerouted 0
@@ -110,11 +131,10 @@ if {$needed} {
     set attempts 0
     while {[catch {
         detailed_route -output_drc $build_dir/reports/10_eco_route_drc.rpt \
-            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
             -droute_end_iter $route_end_iteration -verbose 1
     } message]} {
         incr attempts
-        if {$attempts > 3 || ![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin]} {
+        if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
             error $message
         }
         set iterm [$block findITerm $pin]

@@ -35,6 +35,26 @@ if {$bands != $expected} { error "$bands reserved $reserved_layer bands found, $
 puts "$reserved_layer bands kept: $bands"
 
 # ---------------------------------------------------------------------------
+# scan_en fanout
+# ---------------------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, so the electrical repair of
+# placement left it as one net to all 13,969 scan pins. It is buffered here
+# with the case lifted, in LVT, ahead of routing.
+set scan_pins [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
+free_scan_enable
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+estimate_parasitics -placement
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_connect
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+puts "$scan_enable_port: $scan_pins pins on the port net before repair, [llength [$scan_net getITerms]] after"
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
@@ -57,8 +77,14 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/8_conge
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps
-unset_case_analysis [get_ports $scan_enable_port]
+
+# Shift paths are repaired with scan_en free, in LVT, as in the tree stage
+free_scan_enable
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 global_route -start_incremental
@@ -84,6 +110,7 @@ estimate_parasitics -global_routing
 check_placement -verbose
 check_supply_pins
 report_stage 8_global_route
+report_clock_arrivals 8_global_route
 
 utl::redirectFileBegin $build_dir/reports/8_global_route_hold.rpt
 foreach corner [dict keys $lib_corners] {

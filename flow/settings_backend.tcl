@@ -8,12 +8,26 @@
 
 # The platform's clock wire estimate is 51 ohm/um, the tree's own M5 has 19
 set clock_wire_layer    M5
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer   BUFx12_ASAP7_75t_L
+
+# SLVT tree buffers, because the 5% derates cost every path between
+# branches a tenth of the insertion delay
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_ports         {core_clk fabric_clk}
+set clock_port_buffer   BUFx12_ASAP7_75t_SL
+set clock_gate_rtl      ICGx1_ASAP7_75t_L
+set clock_gate_cell     ICGx3_ASAP7_75t_L
 set macro_clock_pin     clk
 
-# SRAM inputs need 50 ps of hold, so hold repair keeps some room
-set hold_margin_ps      20
+# Useful skew on the registers behind in_valid
+set late_clock_registers {u_in_stage.open_beats* u_in_stage.in_ready_reg}
+set late_clock_buffer    BUFx2_ASAP7_75t_L
+set late_clock_stages    2
+
+# Hold repair
+set hold_margin_ps      5
+set scan_enable_clocks  {core_clk fabric_clk}
+set hold_delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_buffer_share 40
 
 # ---------------------------------------------------------------------------
@@ -62,3 +76,64 @@ set ir_drop_limit_pct       2.0
 # ---------------------------------------------------------------------------
 
 set abstract_bloat          1
+
+# ---------------------------------------------------------------------------
+# Clock arrival report
+# ---------------------------------------------------------------------------
+
+# Register and SRAM clock arrivals against the mean of the registers, by
+# clock and corner, as the port budgets of the SDC measure them
+proc report_clock_arrivals {name} {
+    global build_dir
+    set macros [::clock_arrival::macros]
+    set report [open $build_dir/reports/${name}_arrivals.rpt w]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set registers {}
+        set memories {}
+        dict for {pin corners} $pins {
+            set master [[[$pin instance] cell] name]
+            dict for {corner time} $corners {
+                if {$master in $macros} {
+                    dict lappend memories $corner [list [sta::get_full_name $pin] $time]
+                } else {
+                    dict lappend registers $corner $time
+                }
+            }
+        }
+        dict for {corner times} $registers {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $report [format "%-10s %-5s registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" $clock $corner \
+                [llength $times] [expr {1e12 * $mean}] [expr {1e12 * [tcl::mathfunc::min {*}$times]}] \
+                [expr {1e12 * [tcl::mathfunc::max {*}$times]}]]
+            if {![dict exists $memories $corner]} continue
+            foreach memory [dict get $memories $corner] {
+                lassign $memory pin time
+                puts $report [format "%-10s %-5s   %-28s %6.1f ps, %+6.1f from the mean" $clock $corner $pin \
+                    [expr {1e12 * $time}] [expr {1e12 * ($time - $mean)}]]
+            }
+        }
+    }
+    close $report
+}
+
+# ---------------------------------------------------------------------------
+# scan_en for hold repair
+# ---------------------------------------------------------------------------
+
+# Hold is repaired with scan_en free, so that the shift paths count. The
+# port also gets the shift mode's least input delay, so that its own tree
+# to the SE pins is held. The delay can't be removed again (its reference
+# pin forbids it), so it is set once a session and the functional case
+# analysis makes the port constant afterwards.
+proc free_scan_enable {} {
+    global scan_enable_port scan_enable_clocks
+    unset_case_analysis [get_ports $scan_enable_port]
+    if {[info exists ::scan_enable_delayed]} return
+    set add {}
+    foreach clock $scan_enable_clocks {
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $scan_enable_port] {*}$add
+        set add -add_delay
+    }
+    set ::scan_enable_delayed 1
+}
+

@@ -25,6 +25,7 @@ P1    earlier RTL  placement      -25.3      -25.3      \-         \-        \- 
 P2    earlier RTL  placement      -32.7      -35.8      \-         \-        \-      92,187    23,846       first_placement.rst
 P3    b133798      placement      +2.9       0          \-         \-        \-      91,381    23,846       first_placement.rst
 P4    d7faf3d      placement      +2.9       0          \-         \-        \-      91,381    23,846       section 2
+P5    8529b2f      placement      +3.8       0          \-         \-        \-      91,355    23,827       section 4
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -90,3 +91,22 @@ equiv           pass              pass              FINAL_EQUIV
 rtl             1,804 differ      848 differ        FINAL_RTL
 gatesim         0 of 24 items     0 of 24 items     FINAL_GATESIM
 =============== ================= ================= =================
+
+4 Placement of the final netlist
+================================
+
+Run P5 placed the netlist of commit 8529b2f, with the bridge fix, arrays
+mapped word by word and state encodings kept. It met setup at placement by
+3.8 ps at SS and 142.2 ps at FF, with ideal clocks, and 16 of 91,355 cells
+were SLVT. The loop report on that database (parasitics estimated from
+placement, ideal clocks) gave the worst path of each loop below.
+
+================================== =========== ======= =========== =======
+Loop                               Setup SS    Cells   Hold FF     Cells
+================================== =========== ======= =========== =======
+sum (``sum_max`` to ``sum_value``) +31.4 ps    22      +47.0 ps    3
+running maximum (``max_running``)  +94.7 ps    22      +60.2 ps    5
+================================== =========== ======= =========== =======
+
+The worst loop hold path was +27.9 ps at FF, from each ``reach_low`` bit to
+itself through three cells.

@@ -60,6 +60,16 @@ names  = ["ahb_htrans[0]"]
 reason = "the slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only HTRANS[1] is read"
 
 # ---------------------------------------------------------------------------
+# Registers that synthesis removes
+# ---------------------------------------------------------------------------
+
+# Both registers load the constant 1 (the END type has bit 29 set, and the
+# first element of every beat is valid), so synthesis ties their readers
+[[retimed]]
+registers = ["u_softmax_state.end_record[29]", "u_sequencer.admitted_mask[2][0]"]
+reason    = "each loads only the constant 1, and synthesis replaces it by a tie cell"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
