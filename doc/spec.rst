@@ -518,10 +518,12 @@ its saturated difference, selects by sign and adds.
 8 Floorplan
 ===========
 
-The block is sized from the expected placed area at 53% utilization. The
-trial core is about 232 x 166 um (1.4:1): about 8,000 um2 of synthesized cells
-grown 16% by scan, repair, hold buffers and the clock tree, 260 um2 of taps and
-10,895 um2 of macros, divided by 0.53.
+The block is sized from the expected placed area at 53% utilization and an
+aspect ratio of 1.4:1. The synthesized cells take 11,407 um2. Scan, repair,
+hold buffers and the clock tree are expected to add 16%, the taps 260 um2 and
+the macros 10,895 um2, which gives 24,387 um2 and a core of 46,013 um2 at
+0.53. The core is 253.9 x 181.4 um, and a margin of 2.16 um on each side
+gives a die of 258.2 x 185.8 um.
 
 - The nine macros stand in one row along the north edge, R0, pins to the west,
   each with a channel of about 7 um on its west side. West to east: the four

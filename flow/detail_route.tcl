@@ -31,7 +31,10 @@ if {$violations > 0} {
 # Filler cells and supplies
 # ---------------------------------------------------------------------------
 
-filler_placement $filler_cells
+# Gaps next to SLVT cells take SLVT fill, because the placer keeps the
+# implants apart (DPL-0050 with LVT fill alone)
+set fill_cells [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supply_pins

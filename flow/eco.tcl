@@ -79,6 +79,39 @@ if {$needed} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $repair_buffer_share
+
+    # Repair can leave an endpoint (RSZ-0064) whose driver also feeds
+    # setup-critical loads. Such a pin gets delay cells of its own, one at a
+    # time, while its own setup slack covers about twice the hold deficit,
+    # since the cell is slower at SS than at FF.
+    set hold_cell         HB2xp67_ASAP7_75t_L
+    set hold_cells_at_pin 4
+
+    # The pins are taken before any edit, since an edit frees the paths.
+    set hold_pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend hold_pins [$path_end pin]
+    }
+    set delayed 0
+    foreach pin $hold_pins {
+        set name [get_full_name $pin]
+        for {set step 0} {$step < $hold_cells_at_pin} {incr step} {
+            set deficit [expr {$eco_hold_margin_ps - [get_property $pin slack_min]}]
+            if {$deficit <= 0} break
+            if {[get_property $pin slack_max] < $eco_setup_margin_ps + 2.5 * $deficit} {
+                puts "hold at $name: [format %.1f $deficit] ps short, no setup slack for a delay cell"
+                break
+            }
+            if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+                            -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed} message]} {
+                puts "hold at $name: no delay cell ($message)"
+                break
+            }
+            incr delayed
+        }
+    }
+    puts "delay cells at hold endpoints: $delayed"
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $dont_use
     set_case_analysis 0 [get_ports $scan_enable_port]
@@ -151,7 +184,8 @@ if {$needed} {
         error "$violations routing violations remain, see reports/10_eco_route_drc.rpt"
     }
 
-    filler_placement $filler_cells
+    # SLVT fill beside SLVT cells, as in the routing stage
+    filler_placement [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
     global_connect
 }
 

@@ -17,22 +17,49 @@ set dbu [$block getDbUnitsPerMicron]
 # LEF abstract
 # ---------------------------------------------------------------------------
 
-# The reserved bands are taken out of this session's copy of the block, so
-# that the abstract leaves them open to the top level. Obstructions are
-# drawn around the shapes, because a whole-layer obstruction would close
-# the bands on M7.
+# Each occupied layer is covered whole, as for any hardened block, which
+# keeps the abstract small. The M7 cover is then cut back to the stretches
+# between the reserved bands, so that the bands stay open to the top level.
 set layer [[ord::get_db_tech] findLayer $reserved_layer]
 set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] ne $layer} continue
-    lappend bands [list [$box xMin] [$box xMax]]
-    odb::dbObstruction_destroy $obstruction
+    lappend bands [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
 if {![llength $bands]} { error "no reserved $reserved_layer bands in the final database" }
+set bands [lsort -real -index 0 $bands]
 
 set lef $view_dir/$design.lef
-write_abstract_lef -bloat_factor $abstract_bloat $lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set handle [open $lef]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set current ""
+set in_obs 0
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> current]} { lappend kept $line; continue }
+    if {$in_obs && $current eq $reserved_layer &&
+        [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> indent x0 y0 x1 y1]} {
+        set left $x0
+        foreach band $bands {
+            lassign $band band_left band_right
+            if {$band_right <= $left || $band_left >= $x1} continue
+            if {$band_left > $left} { lappend kept [format "%sRECT %.3f %s %.3f %s ;" $indent $left $y0 $band_left $y1] }
+            set left [expr {max($left, $band_right)}]
+        }
+        if {$left < $x1} { lappend kept [format "%sRECT %.3f %s %.3f %s ;" $indent $left $y0 $x1 $y1] }
+        continue
+    }
+    if {[regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    lappend kept $line
+}
+set handle [open $lef w]
+puts -nonewline $handle [join $kept \n]
+close $handle
 
 # Every obstruction on the layer must lie clear of the bands
 set handle [open $lef]
@@ -45,8 +72,7 @@ foreach line [split $text \n] {
     if {$current ne $reserved_layer} continue
     if {![regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} continue
     foreach band $bands {
-        set left  [expr {double([lindex $band 0]) / $dbu}]
-        set right [expr {double([lindex $band 1]) / $dbu}]
+        lassign $band left right
         if {min($x0, $x1) < $right && max($x0, $x1) > $left} { incr blocked }
     }
 }

@@ -13,8 +13,11 @@ Roraima-VPU flow runs
 Every run below took the full RTL with eight lanes and nine macros. Setup and
 hold figures are the worst slack at the slow (SS) and fast (FF) corners in
 func mode with 5% derates, 10% on the SRAMs and the stated uncertainty. Area
-is OpenROAD's design area, macros included. A dash marks a figure that the
-stage does not give. The runs are listed below.
+is OpenROAD's design area, macros included, and the cell count leaves out
+taps and fill. A dash marks a figure that the stage does not give. The commit
+names the RTL and the flow up to placement. Runs C3 to R5 used the clock-tree
+and routing scripts of their day, which commit 7c2ee50 and the commits after
+it hold. The runs are listed below.
 
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 Run   Commit       Stage reached  Setup WNS  Setup TNS  Hold WNS   Overflow  DRC     Cells     Area (um2)   Record
@@ -25,7 +28,13 @@ P1    earlier RTL  placement      -25.3      -25.3      \-         \-        \- 
 P2    earlier RTL  placement      -32.7      -35.8      \-         \-        \-      92,187    23,846       first_placement.rst
 P3    b133798      placement      +2.9       0          \-         \-        \-      91,381    23,846       first_placement.rst
 P4    d7faf3d      placement      +2.9       0          \-         \-        \-      91,381    23,846       section 2
+C3    d7faf3d      clock tree     -9.0       -15.7      +10.4/+1.0 \-        \-      97,199    24,643       routed_flow.rst
+G2    d7faf3d      global route   -9.3       -15.8      +8.9/+3.6  0         \-      98,781    24,940       routed_flow.rst
+D2    d7faf3d      detailed route \-         \-         \-         \-        \-      \-        \-           stopped, netlist replaced
 P5    8529b2f      placement      +3.8       0          \-         \-        \-      91,355    23,827       section 4
+C5    7c2ee50      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,169    24,618       section 4
+G5    7c2ee50      global route   -0.1       -0.1       +8.5/-30.3 0         \-      99,277    24,971       section 4
+R5    7c2ee50      detailed route \-         \-         \-         \-        R5_DRC  \-        \-           section 4
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -84,13 +93,20 @@ keeps the RTL's state encoding (``-nofsm``).
 The table below gives the logic checks on each netlist.
 
 =============== ================= ================= =================
-Check           P4 netlist        Trial netlist     Final netlist
+Check           P4 netlist        First trial       Commit 8529b2f
 =============== ================= ================= =================
-size            pass (95,538)     \-                FINAL_SIZE
-equiv           pass              pass              FINAL_EQUIV
-rtl             1,804 differ      848 differ        FINAL_RTL
-gatesim         0 of 24 items     0 of 24 items     FINAL_GATESIM
+size            pass (95,538)     \-                \-
+equiv           pass              pass              pass
+rtl             1,804 differ      848 differ        18 differ
+gatesim         0 of 24 items     0 of 24 items     24 of 24 items
 =============== ================= ================= =================
+
+The netlist of commit 8529b2f was checked on its floorplan database, before
+its scan chains were stitched. Its 18 remaining differences all come through
+two RTL registers that load only the constant 1 (bit 29 of the END record and
+bit 0 of the last admitted mask), which synthesis replaces by ties. They are
+now listed under ``[[retimed]]`` with that reason, and the comparison has not
+been run again since.
 
 4 Placement of the final netlist
 ================================
@@ -110,3 +126,24 @@ running maximum (``max_running``)  +94.7 ps    22      +60.2 ps    5
 
 The worst loop hold path was +27.9 ps at FF, from each ``reach_low`` bit to
 itself through three cells.
+
+The clock tree of run C5 used the stage as revised on the earlier netlist
+(runs C1 to C3 in routed_flow.rst): a root buffer beside each clock port,
+balanced levels, ICGx3 gates, SLVT tree buffers, the SRAM clocks hung on the
+register tree and a hold margin of 5 ps. It met setup by 0.3 ps at SS and hold
+by 8.7 ps (SS) and 5.0 ps (FF). Global route G5 had no overflow (18.2% of
+the resources used, M2 at 33.2% and M7 at 1.0%) and no antenna violation.
+After repair on routed parasitics, setup was 0.1 ps short at SS and one hold
+endpoint failed by 30.3 ps at FF::
+
+   u_scalar_unit.u_multiplier.operand_a[11]_reg/D (SDFHx1_ASAP7_75t_L)  348.33  318.01  -30.32 (VIOLATED)
+   u_scalar_unit.u_multiplier.operand_a[14]_reg/D (SDFHx1_ASAP7_75t_L)  340.52  340.91    0.39 (MET)
+
+The registers of the scalar multiplier are clocked about 71 ps after the mean
+at SS, because one tree buffer drives 33 fF of wire to its leaf buffer. The
+ECO stage adds hold buffers and delay cells at such endpoints.
+
+Detailed route R5 ran at 12 threads. Its first pass took 36.7 minutes and
+ended with 31,960 violations, and it used up to 34 GB. The later passes had
+not ended when the session closed, so no routed database, extraction, GDS or
+view exists for the final netlist. R5_STATE

@@ -152,6 +152,7 @@ puts $file ""
 puts $file [format "%-12s %-11s %9s %9s %9s %9s %9s %9s" group clock registers "min ps" "max ps" "mean ps" "skew ps" "offset ps"]
 
 set failed 0
+set farthest_rows {}
 foreach {group clock patterns} $interface_groups {
     set ports [get_ports -quiet $patterns]
     if {![llength $ports]} {
@@ -169,7 +170,11 @@ foreach {group clock patterns} $interface_groups {
     set latencies [lmap cell $cells { clock_latency $cell $clock }]
     set low [tcl::mathfunc::min {*}$latencies]
     set high [tcl::mathfunc::max {*}$latencies]
-    set offset [tcl::mathfunc::max {*}[lmap latency $latencies { expr {abs($latency - $mean)} }]]
+    set offsets [lmap latency $latencies { expr {abs($latency - $mean)} }]
+    set offset [tcl::mathfunc::max {*}$offsets]
+    set farthest [lsearch -real $offsets $offset]
+    lappend farthest_rows [format "%-12s %-56s %12.1f %9.1f" $group [get_full_name [lindex $cells $farthest]] \
+                               [lindex $latencies $farthest] $offset]
     puts $file [format "%-12s %-11s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $group $clock [llength $cells] \
                     $low $high $mean [expr {$high - $low}] $offset]
     puts "SKEW $corner $group $clock: [llength $cells] registers, insertion [format %.1f $low] to [format %.1f $high] ps,\
@@ -177,6 +182,11 @@ foreach {group clock patterns} $interface_groups {
 }
 puts $file ""
 puts $file "The offset is the largest distance of a port register from the mean arrival of its clock over all registers."
+puts $file ""
+puts $file "== Farthest register of each group"
+puts $file ""
+puts $file [format "%-12s %-56s %12s %9s" group register "insertion ps" "offset ps"]
+foreach row $farthest_rows { puts $file $row }
 close $file
 
 puts "SKEW $corner: $clocks clocks, parasitics $parasitics, report $report"

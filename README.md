@@ -1,0 +1,120 @@
+# Roraima-VPU
+
+Roraima-VPU is the normalization, rotary-embedding and softmax vector unit of
+an LLM decode accelerator. One unit serves one LPDDR5X-8000 x16 channel, so it
+takes and gives eight BF16 elements per 1.0 ns cycle. It runs RMSNorm, rotary
+position embedding (ROPE) and split softmax on 64-bit descriptors, with eight
+lanes, a scalar unit for the reciprocal square root, the softmax reciprocal and
+the angle recurrence, and an AHB-Lite port for its registers and memories. It
+is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
+
+<img src="runs/roraima_vpu_placed.png" width="480" alt="Placed layout of roraima_vpu">
+
+The placed block of run P5 is shown above. The nine SRAM macros stand along
+the north edge with the logic below them, and the reserved M7 bands are
+hatched. The picture is drawn from the placed DEF by `make image`
+(scripts/layout_image.py).
+
+## 1 Documents
+
+The design is described by the following documents.
+
+| Document | Contents |
+|---|---|
+| doc/spec.rst | Roraima-VPU vector unit specification: operations, number formats, pipeline, memories, clocks, resets, scan and floorplan |
+| doc/interface.rst | Roraima-VPU interface: ports, descriptor and record formats, AHB-Lite map and ordering rules |
+| doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
+| doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
+| runs/runs.rst | Table of flow runs, with a record of each run that decided something |
+
+## 2 Tools
+
+The project needs the following tools on the PATH.
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off: function, timing, layout, power and limits |
+| Yosys (with read_slang) | synthesis |
+| OpenROAD | floorplan to routing, extraction and views, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` |
+| KLayout | GDS and layout pictures |
+| Icarus Verilog, Verilator | four-state run and scan shift simulation |
+| Python 3 with pytest | the reference model and report scripts |
+
+Only SIGNOFF PASS from `signoff` is signed off. Items that are not met stand in
+signoff/pending with their figures.
+
+## 3 Use
+
+The test command is `make ci`, which `.ci/run` calls after installing pytest.
+It runs the function checks of `signoff` (lock, design, bench, coverage and
+mutants), the model's tests, the flow through global placement, `signoff
+--early` on the placed database, and the floorplan check on it, together with
+a run of that check on a bad input that must fail.
+
+| Command | Result |
+|---|---|
+| `make ci` | the CI checks above |
+| `make place` | synthesis to detailed placement in build/roraima_vpu |
+| `make final views` | clock tree, routing, ECO stage, GDS, LEF and Liberty views |
+| `make signoff` | the whole flow from RTL to GDS, `signoff run` and the project's own checks |
+
+A stage is redone when the content of its inputs changes, and build/ may be a
+link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
+6 of 6 steps in 50 minutes at commit 7c2ee50, beside other flow runs on the
+same 15-core machine. It needs about 25 minutes alone.
+
+## 4 Results
+
+The targets of the specification are compared below with the measured
+results. Each figure names the run that gave it. Runs are listed in
+runs/runs.rst. The function figures come from commit 15cda62 and the flow
+figures from the netlist of commit 8529b2f.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | function checks, commit 15cda62 |
+| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | function checks, commit 15cda62 |
+| Mutants caught, all and control | 85% and 70% | 90% and 95% | function checks, commit 15cda62 |
+| core_clk setup at SS, placed (5% OCV, 30 ps uncertainty, ideal clocks) | WNS at least -50 ps | +3.8 ps | P5 |
+| core_clk setup at SS and hold at FF after the clock tree | no negative slack | +0.3 ps setup, +5.0 ps hold | C5 |
+| core_clk setup at SS and hold at FF after global route | no negative slack | -0.1 ps setup, -30.3 ps hold at one endpoint | G5 |
+| Setup and hold on the routed, extracted block, both modes and corners | no negative slack | not measured, detailed route did not end | R5 |
+| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,858 synthesized, 99,277 after global route | P5, G5 |
+| SLVT share | at most 28% of cells | 0.02% placed | P5 |
+| Utilization and aspect ratio | 53% at 1.4:1 | 51.7% placed, core 253.9 x 181.4 um (1.399) | P5 |
+| Global route overflow, signal layers M2 to M7, M7 bands | no overflow, 17 bands free | 0 overflow, bands free | G5 |
+| Loop paths (sum and running maximum), setup at SS | positive | +31.4 ps placed, +14.9 ps after the clock tree | P5, C5 |
+| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | P5 |
+| Static IR drop | at most 2% on each rail | 6.2% on VDD and VSS (flow's own estimate, earlier netlist) | G2 |
+| Detailed route, DRC, LVS, antennas, GDS, views, power | clean, produced | not reached | R5 |
+
+## 5 Status
+
+The RTL is frozen at commit 15cda62, the last commit that changed rtl/.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The figures above come from the runs named in the table.
+
+The following is closed:
+
+- the specification, interface, design review and test plan (doc/);
+- the bit-exact reference model and its tests (model/);
+- the RTL with eight lanes and nine macros, and the self-checking testbench,
+  with coverage and mutants in CI;
+- both SDC modes, the flow from synthesis to GDS and the hand-off views;
+- the project's own checks, each shown failing once on a bad input.
+
+What is open is listed in signoff/pending, a row for each miss with its
+figure, and summarized below.
+
+- Detailed routing of the final netlist (run R5) did not end within the
+  session, so the GDS, the hand-off views, extraction, the routed timing,
+  DRC, LVS, power and IR drop on the routed block have not been produced.
+  `make signoff` is written but has not been run end to end.
+- The static IR drop of the present grid is estimated at 6.2% per rail
+  against 2%. The grid above M5 feeds M6 only once per 15.2 x 10.8 um.
+- After global route one hold endpoint failed by 30.3 ps at FF. The ECO stage
+  is written to repair it but has only been tried on a database without
+  wires.
+- The cell count is nearly twice the plan's estimate of 50,000, because the
+  eight lanes that the rate needs are larger than planned.
+- Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each.
