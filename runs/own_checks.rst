@@ -56,8 +56,9 @@ placement. The placed run was started as follows:
    make checks CHECK_ODB=build/checks/trial/6_detail_place.odb \
        CHECK_NETLIST=build/checks/trial/6_detail_place.odb CHECK_SPEF=
 
-All six checks passed on the placed database in 17 minutes on a shared
-machine, of which the scan simulation took about 5. On the clock tree
+All six checks passed on the placed database in 17 minutes, while the
+machine was also routing, and the scan simulation took about 5 of them. On
+the clock tree
 database only the two timing checks were run. Every path through an SRAM
 rests on its typical-only model, so the timing figures are estimates. The
 figures are compared below.
@@ -168,6 +169,12 @@ registers. Sign-off's clocks check holds those registers to the mean arrival
 of their clock, so ``port-skew`` reports the figures for the integration
 notes and applies no numeric bar of its own. On a placed database the clocks
 are ideal and no skew is measured.
+
+None of the checks has yet been run on a routed database. The detailed
+routing of run P5 had not finished when this record was written, so
+``final.odb``, ``final.v`` and ``final.spef`` were not read, and no figure
+here rests on extracted parasitics. ``make checks`` fails until those files
+exist.
 
 The scan simulation runs the shift mode only. It checks neither capture nor
 the scan ports' timing, which sign-off's shift mode covers.

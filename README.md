@@ -119,3 +119,8 @@ figure, and summarized below.
 - The cell count is nearly twice the plan's estimate of 50,000, because the
   eight lanes that the rate needs are larger than planned.
 - Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each.
+- After the clock tree (run C5) the data in registers arrive up to 35.4 ps
+  from the mean of core_clk at SS (`u_in_stage.open_beats[9]_reg`). The
+  sign-off's clocks check has not judged this yet, and it may call for an
+  offset or a tree change.
+- The own checks have run on the placed database only.
