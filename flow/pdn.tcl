@@ -20,11 +20,13 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # ---------------------------------------------------------------------------
-# M7 stack columns
+# M7 columns
 # ---------------------------------------------------------------------------
 
-# One VDD and one VSS column in the middle of every gap between the
-# reserved bands, found from the routing blockages of the floorplan.
+# Two VDD and VSS column pairs in every gap between the reserved bands,
+# found from the routing blockages of the floorplan. Each edge strip
+# outside the outer bands gets a pair too, because its cells were fed only
+# sideways through M6 across the band and held the worst drop.
 set layer [[ord::get_db_tech] findLayer $reserved_layer]
 set bands {}
 foreach obstruction [$block getObstructions] {
@@ -36,15 +38,19 @@ if {[llength $bands] < 2} { error "no reserved $reserved_layer bands in the floo
 set band_period [microns [expr {[lindex $bands 1 0] - [lindex $bands 0 0]}]]
 set band_width  [microns [expr {[lindex $bands 0 1] - [lindex $bands 0 0]}]]
 set gap_centre  [expr {[microns [lindex $bands 0 1]] + ($band_period - $band_width) / 2.0}]
-set stack_spacing 1.0
-set m7_offset [expr {fmod($gap_centre - [microns [$core xMin]] - $m7_stack_width - $stack_spacing / 2.0, $band_period)}]
+set pair_width  [expr {2 * $m7_column_width + $m7_column_spacing}]
+set pair_shift  [expr {($band_period - $band_width) / 4.0}]
+set m7_offset   [expr {$gap_centre - [microns [$core xMin]] - $pair_width / 2.0}]
+set m7_offsets  [list [expr {$m7_offset - $pair_shift}] [expr {$m7_offset + $pair_shift}]]
+set west_offset [expr {[microns [lindex $bands 0 0]] - [microns [$core xMin]] - $pair_width - $m7_band_clearance}]
+set east_offset [expr {[microns [lindex $bands end 1]] - [microns [$core xMin]] + $m7_band_clearance}]
 
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
 
-# M8 straps lie on every second M6 strap of their net, so that M7 needs
-# only short stacks where the two overlap.
+# M8 straps lie on every second M6 strap of their net. The M7 columns run
+# the full height, so every M6 strap gets its own via to M7.
 set m6_spacing [expr {$m6_pitch / 2.0 - $m6_width}]
 set m8_offset  [expr {$m6_offset + ($m6_width - $m8_width) / 2.0}]
 set m8_spacing [expr {$m6_pitch / 2.0 - $m8_width}]
@@ -55,7 +61,14 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_stack_width -spacing $stack_spacing -pitch $band_period -offset $m7_offset
+foreach offset $m7_offsets {
+    add_pdn_stripe -grid core -layer M7 -width $m7_column_width -spacing $m7_column_spacing \
+        -pitch $band_period -offset $offset -number_of_straps [expr {[llength $bands] - 1}]
+}
+foreach offset [list $west_offset $east_offset] {
+    add_pdn_stripe -grid core -layer M7 -width $m7_column_width -spacing $m7_column_spacing \
+        -pitch $band_period -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
@@ -76,63 +89,6 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-
-# ---------------------------------------------------------------------------
-# M7 trimmed to stacks
-# ---------------------------------------------------------------------------
-
-# Each M7 column is cut back to the windows under the M8 straps, and the
-# M6 vias left outside them are removed.
-proc via_layers {sbox} {
-    set via [$sbox getTechVia]
-    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-}
-
-set kept 0
-foreach net_name [list $power_net $ground_net] {
-    set net [$block findNet $net_name]
-    foreach swire [$net getSWires] {
-        set columns {}
-        set windows {}
-        set lower_vias {}
-        foreach sbox [$swire getWires] {
-            if {[$sbox isVia]} {
-                switch -- [via_layers $sbox] {
-                    {M7 M8} { lappend windows $sbox }
-                    {M6 M7} { lappend lower_vias $sbox }
-                }
-            } elseif {[[$sbox getTechLayer] getName] eq $reserved_layer} {
-                lappend columns $sbox
-            }
-        }
-        foreach column $columns {
-            set x0 [$column xMin]
-            set x1 [$column xMax]
-            set spans {}
-            foreach window $windows {
-                if {[$window xMin] >= $x0 && [$window xMax] <= $x1} {
-                    lappend spans [list [$window yMin] [$window yMax]]
-                }
-            }
-            odb::dbSBox_destroy $column
-            foreach span $spans {
-                odb::dbSBox_create $swire $layer $x0 [lindex $span 0] $x1 [lindex $span 1] STRIPE
-                incr kept
-            }
-            foreach via $lower_vias {
-                if {[$via xMin] < $x0 || [$via xMax] > $x1} continue
-                set y [expr {([$via yMin] + [$via yMax]) / 2}]
-                set inside 0
-                foreach span $spans {
-                    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} { set inside 1 }
-                }
-                if {!$inside} { odb::dbSBox_destroy $via }
-            }
-        }
-    }
-}
-puts "$reserved_layer stacks: $kept"
 
 # ---------------------------------------------------------------------------
 # Checks

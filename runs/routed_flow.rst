@@ -297,3 +297,7 @@ are open here. The ECO, final and view stages have only been run on a global
 route database with stand-ins, as section 5 describes. The grid analysis is
 the flow's own, at SS with vectorless activity. Sign-off's drop, at the
 workload's activity, was not run.
+
+The grid was revised afterwards on the placed database of the final netlist
+(runs I0 to I3 in power_grid.rst), and the routed runs of this record carry
+the first grid.

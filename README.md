@@ -86,7 +86,7 @@ figures from the netlist of commit 8529b2f.
 | Global route overflow, signal layers M2 to M7, M7 bands | no overflow, 17 bands free | 0 overflow, bands free | G5 |
 | Loop paths (sum and running maximum), setup at SS | positive | +31.4 ps placed, +14.9 ps after the clock tree | P5, C5 |
 | Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | P5 |
-| Static IR drop | at most 2% on each rail | 6.2% on VDD and VSS (flow's own estimate, earlier netlist) | G2 |
+| Static IR drop | at most 2% on each rail | 1.56% on VDD and 1.59% on VSS with the revised grid, 7.60% and 8.25% with the first (flow's own estimate on the placed database, default activity) | I3, I0 |
 | Detailed route, DRC, LVS, antennas, GDS, views, power | clean, produced | not reached | R5 |
 
 ## 5 Status
@@ -111,8 +111,11 @@ figure, and summarized below.
   session, so the GDS, the hand-off views, extraction, the routed timing,
   DRC, LVS, power and IR drop on the routed block have not been produced.
   `make signoff` is written but has not been run end to end.
-- The static IR drop of the present grid is estimated at 6.2% per rail
-  against 2%. The grid above M5 feeds M6 only once per 15.2 x 10.8 um.
+- The first power grid dropped about 8% per rail, because M6 was fed from
+  above only once per 15.2 x 10.8 um. The revised grid (full-height M7
+  columns, wider and denser M5 and M6) estimates 1.6% on the placed
+  database, but it has not been routed yet, and run R5 still has the first
+  grid. The sign-off's own IR check has not run.
 - After global route one hold endpoint failed by 30.3 ps at FF. The ECO stage
   is written to repair it but has only been tried on a database without
   wires.
