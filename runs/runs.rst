@@ -34,7 +34,7 @@ D2    d7faf3d      detailed route \-         \-         \-         \-        \- 
 P5    8529b2f      placement      +3.8       0          \-         \-        \-      91,355    23,827       section 4
 C5    7c2ee50      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,169    24,618       section 4
 G5    7c2ee50      global route   -0.1       -0.1       +8.5/-30.3 0         \-      99,277    24,971       section 4
-R5    7c2ee50      detailed route \-         \-         \-         \-        1,861*   \-        \-           section 4, did not end
+R5    7c2ee50      detailed route \-         \-         \-         \-        1,861*  \-        \-           section 4, did not end
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
