@@ -34,7 +34,7 @@ D2    d7faf3d      detailed route \-         \-         \-         \-        \- 
 P5    8529b2f      placement      +3.8       0          \-         \-        \-      91,355    23,827       section 4
 C5    7c2ee50      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,169    24,618       section 4
 G5    7c2ee50      global route   -0.1       -0.1       +8.5/-30.3 0         \-      99,277    24,971       section 4
-R5    7c2ee50      detailed route \-         \-         \-         \-        1,861*  \-        \-           section 4, did not end
+R5    7c2ee50      detailed route \-         \-         \-         \-        1,861*  \-        \-           section 4, stopped   
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -144,10 +144,10 @@ at SS, because one tree buffer drives 33 fF of wire to its leaf buffer. The
 ECO stage adds hold buffers and delay cells at such endpoints.
 
 Detailed route R5 ran at 12 threads. Its first pass took 36.7 minutes and
-ended with 31,960 violations, and it used up to 34 GB. The later passes had
-not ended when the session closed, so no routed database, extraction, GDS or
-view exists for the final netlist. The DRC column gives the router's count in
+ended with 31,960 violations, and it used up to 36 GB. The run was stopped
+in its fourth pass, once the power grid had been revised, so no routed
+database, extraction, GDS or view exists for the final netlist. The DRC column gives the router's count in
 its fourth pass (1,861 at 40% of it), marked with an asterisk because the
-run did not end. Run R5 also carries the first power grid,
+run was stopped. Run R5 also carries the first power grid,
 which the study in power_grid.rst (runs I0 to I3) replaced afterwards, so the
 next routed run starts again from the power grid stage.

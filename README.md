@@ -79,7 +79,7 @@ figures from the netlist of commit 8529b2f.
 | core_clk setup at SS, placed (5% OCV, 30 ps uncertainty, ideal clocks) | WNS at least -50 ps | +3.8 ps | P5 |
 | core_clk setup at SS and hold at FF after the clock tree | no negative slack | +0.3 ps setup, +5.0 ps hold | C5 |
 | core_clk setup at SS and hold at FF after global route | no negative slack | -0.1 ps setup, -30.3 ps hold at one endpoint | G5 |
-| Setup and hold on the routed, extracted block, both modes and corners | no negative slack | not measured, detailed route did not end | R5 |
+| Setup and hold on the routed, extracted block, both modes and corners | no negative slack | not measured, detailed route stopped | R5 |
 | Cells | ceiling 100,000 (plan estimate about 50,000) | 95,858 synthesized, 99,277 after global route | P5, G5 |
 | SLVT share | at most 28% of cells | 0.02% placed | P5 |
 | Utilization and aspect ratio | 53% at 1.4:1 | 51.7% placed, core 253.9 x 181.4 um (1.399) | P5 |
@@ -107,8 +107,9 @@ The following is closed:
 What is open is listed in signoff/pending, a row for each miss with its
 figure, and summarized below.
 
-- Detailed routing of the final netlist (run R5) did not end within the
-  session, so the GDS, the hand-off views, extraction, the routed timing,
+- Detailed routing of the final netlist (run R5) was stopped in its fourth
+  pass once the power grid had been revised, so the GDS, the hand-off
+  views, extraction, the routed timing,
   DRC, LVS, power and IR drop on the routed block have not been produced.
   `make signoff` is written but has not been run end to end.
 - The first power grid dropped about 8% per rail, because M6 was fed from
