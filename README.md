@@ -60,9 +60,7 @@ a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
-6 of 6 steps in 50 minutes at commit 7c2ee50, beside other flow runs on the
-same 15-core machine. An earlier version without coverage and mutants took
-23.6 minutes on an idle machine.
+6 of 6 steps in 29.8 minutes at commit e56313f on the 15-core machine.
 
 ## 4 Results
 
