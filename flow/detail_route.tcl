@@ -20,11 +20,16 @@ set_thread_count 12
 detailed_route -output_drc $build_dir/reports/9_route_drc.rpt \
     -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
 
+# Violations left at the last pass do not stop the flow: the block goes on
+# to the ECO, final and sign-off stages, whose routing and DRC checks fail
+# on them. The count is written where the sign-off records read it.
 set violations [drt::detailed_route_num_drvs]
 puts "routing violations: $violations"
+set report [open $build_dir/reports/9_route_violations.txt w]
+puts $report $violations
+close $report
 if {$violations > 0} {
-    write_checkpoint 9_detail_route_failed
-    error "$violations routing violations remain, see reports/9_route_drc.rpt"
+    puts "WARNING: $violations routing violations remain, see reports/9_route_drc.rpt"
 }
 
 # ---------------------------------------------------------------------------

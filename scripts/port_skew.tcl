@@ -8,7 +8,7 @@
 # database as read.
 
 source flow/settings.tcl
-source $platform_dir/liberty_suppressions.tcl
+source scripts/timing_setup.tcl
 
 set database $::env(SKEW_DATABASE)
 set report   $::env(SKEW_REPORT)
@@ -26,7 +26,6 @@ set interface_groups {
                              ahb_hwdata[*] ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata[*]}
 }
 
-if {![dict exists $lib_corners $corner]} { error "unknown corner $corner, expected one of [dict keys $lib_corners]" }
 foreach file [concat $database $sdc $spef $edit] {
     if {![file exists $file]} { error "$file is missing" }
 }
@@ -35,52 +34,12 @@ foreach file [concat $database $sdc $spef $edit] {
 # Libraries and design
 # ---------------------------------------------------------------------------
 
-set code [dict get $lib_corners $corner]
-foreach vt [list $vt_primary $vt_repair] {
-    foreach group $lib_groups { read_liberty [liberty_file $group $vt $code] }
-}
-read_liberty [liberty_file INVBUF $vt_driver $code]
-foreach master $macro_masters { read_liberty $lib_dir/$master.lib }
-
-read_db $database
+read_design $database $corner
 if {$edit ne ""} {
     source $edit
     set database "$database, edited by $edit"
 }
-
-# A clock port that reaches no register or macro directly has its tree
-proc clock_tree_built {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match *CLK [[$iterm getMTerm] getName]] &&
-            ![string match ICG* [$master getName]]} { return 0 }
-    }
-    return 1
-}
-
-set built [lsort -unique [lmap port {core_clk fabric_clk} { clock_tree_built $port }]]
-if {$built eq "1"} {
-    set ::clock_tree_built 1
-    set clocks propagated
-} elseif {$built eq "0"} {
-    set clocks ideal
-} else {
-    error "one clock has a tree and the other none"
-}
-if {$spef ne "" && $clocks eq "ideal"} { error "$database comes with parasitics but has no clock tree" }
-
-read_sdc $sdc
-if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
-
-if {$spef ne ""} {
-    read_spef $spef
-    set parasitics "extracted, $spef"
-} else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
+lassign [time_design $database $sdc $spef] clocks parasitics
 sta::worst_slack_cmd max
 
 # ---------------------------------------------------------------------------
@@ -134,7 +93,7 @@ proc clock_latency {cell clock} {
 # ---------------------------------------------------------------------------
 
 set file [open $report w]
-puts $file "Clock arrival at the port registers of $design at the $corner corner ($code Liberty)"
+puts $file "Clock arrival at the port registers of $design at the $corner corner ([dict get $lib_corners $corner] Liberty)"
 puts $file ""
 puts $file [format "%-12s %s" database $database]
 puts $file [format "%-12s %s" constraints $sdc]
