@@ -69,6 +69,12 @@ reason = "the slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, 
 registers = ["u_softmax_state.end_record[29]", "u_sequencer.admitted_mask[2][0]"]
 reason    = "each loads only the constant 1, and synthesis replaces it by a tie cell"
 
+# stage_softmax_mask[k] and stage_rope_mask[k] load the same take_mask and
+# shift together, so synthesis keeps the rope copy alone for stages 1 to 6
+[[retimed]]
+registers = ["u_sequencer.stage_softmax_mask*"]
+reason    = "equal to stage_rope_mask stage by stage, and merged into it by synthesis"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
