@@ -34,6 +34,17 @@ set repair_buffer_share 40
 # Global route
 # ---------------------------------------------------------------------------
 
+# Clock nets from M3 up. The global router holds only the upper tree nets to
+# the clock range, and with M4 to M7 their only vertical layers are M5, cut
+# by the grid's straps, and M7, taken by the grid's columns and the reserved
+# bands. The sixteen gated rope-word trees all start at one spot, so their
+# upper nets met in one column and overflowed it; clearing that overflow
+# sent leaf clock nets round detours of up to 390 um on M2 and M3, which
+# clocked rope words 390 ps late. With M3 open to clocks, no clock net was
+# detoured and the latest register clock fell from 696 to 400 ps at SS (the
+# global route of the tree database alone, before repair).
+set min_clock_layer         M3
+
 set congestion_iterations   50
 
 # ---------------------------------------------------------------------------

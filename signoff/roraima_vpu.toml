@@ -76,6 +76,17 @@ registers = ["u_sequencer.stage_softmax_mask*"]
 reason    = "equal to stage_rope_mask stage by stage, and merged into it by synthesis"
 
 # ---------------------------------------------------------------------------
+# Registers clocked apart
+# ---------------------------------------------------------------------------
+
+# The clock-tree stage clocks these data-in registers through two extra
+# buffers (useful skew), so they sit about 35 ps after the mean register
+# arrival at SS (run C5 and the tree database of run C7, own port-skew check)
+[[timing.offset]]
+name   = ["u_in_stage.open_beats*", "u_in_stage.in_ready*"]
+reason = "in_valid arrives 550 ps after the mean clock and passes twelve gates to the beat counter and in_ready, so these registers are clocked late on purpose; their own outputs keep over 90 ps of setup slack"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
