@@ -283,6 +283,7 @@ Late registers behind in_valid  two BUFx2 after the leaf         in_valid budget
 Hold margin                     5 ps, with HB delay cells        20 ps gave 12,192 buffers (section 2.2)
 scan_en                         buffered before global route     13,968 pins on one net (section 3)
 Router layers                   ``set_routing_layers`` only      DRT-0509 (section 4)
+Clock layers                    M3 to M7                         clocks detoured on M4 to M7 (runs.rst 5)
 Fill                            LVT and SLVT                     DPL-0050 (section 5)
 ECO trigger                     setup below 0, hold below 2 ps   at either corner, scan_en free
 =============================== ================================ =============================================

@@ -35,6 +35,11 @@ P5    8529b2f      placement      +3.8       0          \-         \-        \- 
 C5    7c2ee50      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,169    24,618       section 4
 G5    7c2ee50      global route   -0.1       -0.1       +8.5/-30.3 0         \-      99,277    24,971       section 4
 R5    7c2ee50      detailed route \-         \-         \-         \-        1,861*  \-        \-           section 4, stopped   
+P6    ea13240      placement      +3.8       0          \-         \-        \-      91,355    23,827       section 5
+G6    8732ba6      global route   \-         \-         -182.6/    0         \-      100,730   \-           section 5, routed clocks
+                                                        -275.5
+C7    e299a00      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,160    24,618       section 5
+G7    e299a00      global route   -9.5       -38.9      +12.0/-5.6 0         \-      99,271    24,970       section 5
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -151,3 +156,57 @@ its fourth pass (1,861 at 40% of it), marked with an asterisk because the
 run was stopped. Run R5 also carries the first power grid,
 which the study in power_grid.rst (runs I0 to I3) replaced afterwards, so the
 next routed run starts again from the power grid stage.
+
+5 Revised grid and clock layers
+===============================
+
+Run P6 placed the netlist of commit 8529b2f again on an empty build folder
+of a new machine, with the power grid of commit ea13240. Synthesis gave the
+same 95,858 cells, and placement gave the figures of run P5 to the
+picosecond (+3.8 ps SS, +142.2 ps FF, 91,355 cells, 23,827 um2). The clock
+tree (runs C6 and C7, the same stage twice) gave the figures of run C5.
+
+Global route G6 took clock nets on M4 to M7, as before. It ended with no
+overflow, but the router had first cleared 1,228 overflows, most of them in
+one column of routing cells at x = 146.5 um, where the upper nets of the
+sixteen gated rope-word trees start together. The router holds only the
+upper tree nets to the clock layers, and with M4 to M7 their only vertical
+layers are M5, cut by the grid's straps every 2.7 um, and M7, taken there by
+the grid's columns. Clearing that column sent 91 nets round detours of more
+than twice their half-perimeter plus 40 um, among them leaf clock nets of
+the rope words on M2 and M3::
+
+   net                                                   route (um)   half-perimeter (um)
+   clknet_4_2__leaf_u_rope_slot.u_word_clock_gate[6]     394.2        66.1
+   clknet_4_2__leaf_u_rope_slot.u_word_clock_gate[15]    384.8        70.7
+
+The latest register clock at SS rose from 358.7 ps after the tree to
+696.4 ps, a rope-word clock pin had a slew of 1,173 ps, and hold repair
+started at -399.6 ps on the scan path between two rope words. Detailed
+route D6 of that database was stopped in its first pass.
+
+The same global route of the tree database, run alone with clock nets on
+M3 to M7 and on M2 to M7, left no clock net detoured and 18 and 17 signal
+nets; the latest register clock at SS was 400.3 and 394.1 ps. Clock nets now
+take M3 to M7, which keeps them off M2 with its cell pins. Run G7, with that
+setting and the rest unchanged, had no overflow, 20.1% of the resources in
+use, setup -9.5 ps at SS (-38.9 ps in all) and hold +12.0 ps (SS) and
+-5.6 ps (FF) after repair. Its latest register clock is 414.2 ps at SS
+against a mean of 315.8 ps.
+
+The logic checks of the sign-off command were run on the placed database of
+run P6 (``--only size,equiv,rtl,structure,crossings`` and ``--only
+gatesim``, each with its own output folder). Size, structure (7 of 7 items),
+equivalence (6 of 6) and crossings (6 of 6) passed, and gate simulation
+passed 24 of 24 runs. The comparison with the RTL first found 394 of 14,065
+registers differing, all behind 14 RTL registers without a partner: the two
+constant registers already listed and bits 5 and 6 of
+``u_sequencer.stage_softmax_mask`` in stages 1 to 6. That pipeline loads the
+same ``take_mask`` as ``stage_rope_mask`` and shifts with it, so synthesis
+keeps the rope copy alone. With it listed under ``[[retimed]]`` the check
+passed 7 of 7 items, with 421 of 43,137 compare points resting on 20,000
+random cycles. The function checks (lock, design, bench, coverage, mutants)
+passed again at commit e299a00, with the RTL of commit 15cda62 and its
+figures: 7.986 elements per cycle, 97.3% of lines and 97.8% of branches,
+mutants 90% (27 of 30) and 95% (19 of 20) with the same four survivors.
+
