@@ -65,16 +65,40 @@ proc net_pins {} {
     return $pins
 }
 
+# Only new and resized cells move in legalization
+proc legalize_new_cells {masters_before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc masters {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
+
+# The resizer builds each net that it changes from that net's global route.
+# Hold and setup are repaired in two incremental rounds, each closed by its
+# own global route, so that nets changed by the first have routes in the
+# second. Only nets whose pins change lose their detailed wires.
 if {$needed} {
     remove_fillers
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
     set pins_before [net_pins]
-    global_route -start_incremental
 
-    # Hold buffers are kept out of SLVT, which is capped and left to setup
+    # Round 1: hold. Hold buffers are kept out of SLVT, which is capped and
+    # left to setup.
+    set masters_before [masters]
+    global_route -start_incremental
     free_scan_enable
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -115,10 +139,21 @@ if {$needed} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $dont_use
     set_case_analysis 0 [get_ports $scan_enable_port]
+    legalize_new_cells $masters_before
+    global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion_hold.rpt
 
-    # Flops are not sized (SDF* is not used by repair), so a flop at a
-    # failing setup endpoint takes its SLVT twin here. The twin has the same
-    # layout and a shorter setup time.
+    # Round 2: setup. Flops are not sized (SDF* is not used by repair), so
+    # a flop at a failing setup endpoint takes its SLVT twin, which has the
+    # same layout and a shorter setup time.
+    set masters_before [masters]
+    global_route -start_incremental
+    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap} message]} {
+        # RSZ-0074 on a net whose global route does not reach all its pins
+        # (runs E7 to E9): setup is repaired on placement estimates instead
+        puts "setup repair on global routes stopped: $message"
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
+    }
     set swapped 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -130,20 +165,9 @@ if {$needed} {
         incr swapped
     }
     puts "flops swapped to SLVT: $swapped"
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
+    legalize_new_cells $masters_before
 
-    # Only new and resized cells move in legalization
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
+    # Every net whose pins changed in either round loses its wires
     set pins_after [net_pins]
     set rerouted 0
     dict for {name pins} $pins_after {

@@ -40,6 +40,10 @@ G6    8732ba6      global route   \-         \-         -182.6/    0         \- 
                                                         -275.5
 C7    e299a00      clock tree     +0.3       0          +8.7/+5.0  \-        \-      97,160    24,618       section 5
 G7    e299a00      global route   -9.5       -38.9      +12.0/-5.6 0         \-      99,271    24,970       section 5
+R7    e299a00      detailed route -28.7      -128.4     +12.6/-1.1 \-        0       99,271    24,970       section 6, extracted
+E7    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, RSZ-0074
+E8    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, RSZ-0074
+E9    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, hold only
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -209,4 +213,42 @@ random cycles. The function checks (lock, design, bench, coverage, mutants)
 passed again at commit e299a00, with the RTL of commit 15cda62 and its
 figures: 7.986 elements per cycle, 97.3% of lines and 97.8% of branches,
 mutants 90% (27 of 30) and 95% (19 of 20) with the same four survivors.
+
+6 Detailed route of the final netlist
+=====================================
+
+Detailed route R7 took the database of run G7 at 12 threads. The router
+needed eight passes and 2 h 19 min, and used up to 38.3 GB. Its violation
+count after each pass was 37,224 (33 minutes), 6,084 (48 minutes), 4,289,
+178, 13, 6, 6 and 0. Most of the first pass's violations were on M2 (10,809
+end-of-line keep-outs, 6,911 rechecks and 2,846 shorts), where the cell pins
+are reached. The routed block has 591,639 um of signal wire (M2 146,292 um,
+M3 196,594 um) and 1,050,600 vias, and no violation by the router's count.
+
+On the parasitics that the routing stage extracted (one RC set for both
+corners), setup was 28.7 ps short at SS (-128.4 ps over 14 endpoints) and
+hold was +12.6 ps at SS and -1.1 ps at FF::
+
+   u_softmax_stats.u_macro/wd_in[22] (fakeram_256x64) 1261.21 1289.94  -28.73 (VIOLATED)
+   u_softmax_stats.u_macro/wd_in[30] (fakeram_256x64) 1261.21 1276.03  -14.82 (VIOLATED)
+   u_in_stage.skid_data[14]_reg/D (SDFHx1_ASAP7_75t_L) 1230.67 1239.21   -8.54 (VIOLATED)
+   u_scalar_unit.u_multiplier.stage1_rows[1]_reg/SI (SDFHx1_ASAP7_75t_L)  271.65  270.58   -1.07 (VIOLATED)
+
+Setup was thus 19 ps worse than at global route (-9.5 ps in run G7), and
+the worst endpoints are the write data pins of the softmax statistics SRAM. The ECO stage (run E7) then
+inserted 2 hold buffers, swapped 11 flops to their SLVT twins and stopped
+in setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_softmax_state.head\[0\]_reg/QN' and net '_000425_' at grid (182115, 66975): found route to 1
+
+The stage was then changed to repair hold and setup in two incremental
+rounds, each closed by its own global route, so that a net changed by the
+hold repair has a route before the setup repair. Run E8, which also routed
+the block globally afresh before the rounds, stopped on the same net with
+the same error, so the guides of the routed database were not the cause and
+the fresh global route was taken out again. What makes the resizer's tree of
+that one net fail was not found. In run E9 setup repair falls back to
+placement estimates when it stops so; on those estimates it found no setup
+violation, so the ECO repaired hold alone (2 buffers) and left the 28.7 ps
+setup miss of the extracted block in place.
 
