@@ -250,5 +250,8 @@ the fresh global route was taken out again. What makes the resizer's tree of
 that one net fail was not found. In run E9 setup repair falls back to
 placement estimates when it stops so; on those estimates it found no setup
 violation, so the ECO repaired hold alone (2 buffers) and left the 28.7 ps
-setup miss of the extracted block in place.
+setup miss of the extracted block in place. Its incremental detailed route
+of the whole block had passed 60% of its first pass with 182 violations
+after 23 minutes when the session ended, so run E9 has no routed result, and
+the final stage, GDS, views and sign-off run did not start.
 

@@ -112,8 +112,9 @@ figure, and summarized below.
   28.7 ps short at SS, at the write data of the softmax statistics SRAM, and
   hold 1.1 ps short at FF. The ECO stage repaired hold, but its setup repair
   stopped with RSZ-0074 on one net's global route, and on placement
-  estimates it found nothing to repair (runs E7 to E9). The final stage had
-  not finished when the session ended, so the GDS, the hand-off views, the
+  estimates it found nothing to repair (runs E7 to E9). Run E9 was still
+  routing when the session ended and the final stage did not start, so the
+  GDS, the hand-off views, the
   sign-off's extraction and timing, DRC, LVS, power and IR drop on the
   routed block have not been produced, and `make signoff` has not been run
   end to end.
