@@ -34,7 +34,9 @@ place:        $(BUILD_DIR)/6_detail_place.odb
 
 # A stage is redone when the content of its inputs changes, not their dates,
 # because a fresh checkout dates every file anew. Each stage depends on a
-# stamp that is rewritten only when the hashes of its inputs differ.
+# stamp that is rewritten only when the hashes of its inputs differ. The
+# new hashes go to a file of the process's own, since the sign-off's steps
+# run side by side and each checks the stamps.
 STAMP_DIR := $(BUILD_DIR)/stamps
 
 INPUTS_1_synth        = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl
@@ -46,8 +48,8 @@ INPUTS_6_detail_place = flow/detail_place.tcl $(FLOW_COMMON)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -152,21 +154,32 @@ ci:
 include flow/backend.mk
 include flow/checks.mk
 
-# The whole flow to GDS and the views, then the sign-off command in every
-# mode, corner and group, then the project's own checks. Every step runs, so
-# that one failure does not hide the others. SIGNOFF OPEN passes, because its
-# misses are listed in signoff/pending.
-SIGNOFF_STEPS := final views ir signoff-run checks checks-bad
+# The whole flow to GDS, then the views, the IR report, the sign-off command
+# in every mode, corner and group, and the project's own checks. The steps
+# after the final stage read only its files, so they run side by side, each
+# with its own log. Every step runs, so that one failure does not hide the
+# others. SIGNOFF OPEN passes, because its misses are listed in
+# signoff/pending. SIGNOFF_RECORD=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_STEPS  := views ir signoff-run checks checks-bad
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-run
 signoff-run: final
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_RECORD)
 
 signoff:
-	@passed=0; failed=0; \
+	@mkdir -p $(LOG_DIR)/signoff_steps
+	@echo "==== final"; \
+	if ! $(MAKE) --no-print-directory final; then echo "==== final failed"; echo "0 passed, 1 failed"; exit 1; fi; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    ( $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
+	      echo $$? > $(LOG_DIR)/signoff_steps/$$step.rc ) & \
+	done; wait; \
+	passed=1; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; cat $(LOG_DIR)/signoff_steps/$$step.log; \
+	    if [ "$$(cat $(LOG_DIR)/signoff_steps/$$step.rc 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "==== $$step failed"; \

@@ -46,11 +46,242 @@ dict for {corner slacks} $before {
 }
 
 # ---------------------------------------------------------------------------
-# Repair
+# Repair by threshold voltage
 # ---------------------------------------------------------------------------
 
-# Nets are compared by their pins before and after, so that every net that
-# the repair touched loses its wires and is routed again.
+# The Vt flavours of a cell share its layout and pins, so a swap changes
+# no placement and no wire, and the extracted parasitics stay exact. Setup
+# is repaired first by LVT to SLVT on the failing paths, then hold by
+# SLVT to LVT, or LVT to RVT for the buffers whose RVT Liberty is read.
+# Each swap is kept only if the other check through the cell still holds.
+
+set swaps {}
+set swap_limit 400
+# Cells already swapped or refused, by name
+set refused {}
+
+proc vt_twin {master from to} {
+    if {![regsub "_75t_${from}\$" $master "_75t_${to}" twin]} { return "" }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    if {[llength [get_lib_cells -quiet */$twin]] == 0} { return "" }
+    return $twin
+}
+
+# Worst slack of the given kind over the cell's pins other than its clock
+proc cell_slack {instance kind} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects $instance] {
+        if {[get_property $pin is_register_clock]} continue
+        set slack [get_property $pin $kind]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc swap_cell {inst twin} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+
+# Cells on a path (timing instances) with the delay of each stage
+proc path_stages {path} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set instance [$pin instance]
+        if {$instance ne "NULL" && $previous ne "" && [get_property $pin direction] eq "output"} {
+            lappend stages [list $instance [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return $stages
+}
+
+# kind is setup or hold. Each pass takes the worst path into every failing
+# endpoint and swaps its slowest (setup) or its most setup-rich (hold) cell
+# that has a twin, until no endpoint fails or no cell is left to try.
+proc repair_by_vt {kind margin other_margin moves} {
+    global block swaps swap_limit refused
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set other [expr {$kind eq "setup" ? "slack_min" : "slack_max"}]
+    for {set pass 0} {$pass < 40} {incr pass} {
+        # Paths are read out before any swap, which frees them
+        set failing {}
+        foreach path [find_timing_paths -path_delay $delay -slack_max $margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            if {[get_property $path slack] < $margin} { lappend failing [path_stages $path] }
+        }
+        if {![llength $failing]} break
+        set swapped 0
+        foreach stages $failing {
+            if {[llength $swaps] >= $swap_limit} break
+            set choices {}
+            foreach stage $stages {
+                lassign $stage instance stage_delay
+                set inst [sta::sta_to_db_inst $instance]
+                set name [$inst getName]
+                if {[dict exists $refused $name]} continue
+                foreach {from to} $moves {
+                    set twin [vt_twin [[$inst getMaster] getName] $from $to]
+                    if {$twin eq ""} continue
+                    set rank [expr {$kind eq "setup" ? $stage_delay : [cell_slack $instance $other]}]
+                    lappend choices [list $instance $inst $twin $rank]
+                    break
+                }
+            }
+            if {![llength $choices]} continue
+            lassign [lindex [lsort -real -decreasing -index 3 $choices] 0] instance inst twin
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set before_other [cell_slack $instance $other]
+            swap_cell $inst $twin
+            set after_other [cell_slack $instance $other]
+            if {$after_other < $other_margin && $after_other < $before_other} {
+                swap_cell $inst $master
+                dict set refused $name 1
+                continue
+            }
+            # A cell swapped once is not swapped back by the other round
+            dict set refused $name 1
+            lappend swaps [list $kind $name $master $twin]
+            incr swapped
+        }
+        puts "$kind by Vt, pass $pass: [llength $failing] failing endpoints, $swapped cells swapped"
+        if {!$swapped} break
+    }
+}
+
+# The flop-to-flop hold misses of a scan link have no data cell to slow
+# down, so the clock leaf is tried: the launch leaf's driver one Vt
+# slower, or the capture leaf's one Vt faster. A leaf serves many
+# registers, so a swap is kept only if no corner's worst setup slack falls
+# below both its old value and the margin, and the total hold deficit
+# under the margin shrinks.
+proc clock_driver {instance} {
+    # A port's pin belongs to the top level, which has no clock pin
+    if {[catch {sta::sta_to_db_inst $instance} inst] || $inst eq "NULL"} { return "" }
+    foreach pin [get_pins -quiet -of_objects $instance] {
+        if {![get_property $pin is_register_clock]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} { return [$other getInst] }
+        }
+    }
+    return ""
+}
+
+# Total hold deficit under the margin, and the failing paths as
+# {launch capture slack}, worst first
+proc hold_misses {margin} {
+    set total 0.0
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack >= $margin} continue
+        set total [expr {$total + $margin - $slack}]
+        lappend misses [list [[get_property $path startpoint] instance] \
+                            [[get_property $path endpoint] instance] $slack]
+    }
+    return [list $total [lsort -real -index 2 $misses]]
+}
+
+proc setup_kept {before margin} {
+    foreach corner [dict keys $::lib_corners] {
+        set now [sta::worst_slack -max -scene $corner]
+        set floor [expr {min([dict get $before $corner setup], $margin)}]
+        if {$now < $floor} { return 0 }
+    }
+    return 1
+}
+
+proc repair_hold_by_clock {margin setup_margin} {
+    global swaps swap_limit refused
+    set before [worst_slacks]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        lassign [hold_misses $margin] deficit misses
+        if {![llength $misses]} break
+        set swapped 0
+        foreach miss $misses {
+            if {[llength $swaps] >= $swap_limit} break
+            lassign $miss launch capture slack
+            set tries {}
+            foreach {side instance moves} [list launch $launch {SL L L R} capture $capture {R L L SL}] {
+                if {$instance eq "NULL"} continue
+                set driver [clock_driver $instance]
+                if {$driver eq ""} continue
+                lappend tries [list $side $driver $moves]
+            }
+            foreach try $tries {
+                lassign $try side driver moves
+                set name [$driver getName]
+                if {[dict exists $refused $name]} continue
+                set master [[$driver getMaster] getName]
+                set twin ""
+                foreach {from to} $moves {
+                    set twin [vt_twin $master $from $to]
+                    if {$twin ne ""} break
+                }
+                if {$twin eq ""} continue
+                swap_cell $driver $twin
+                set now [lindex [hold_misses $margin] 0]
+                if {$now < $deficit && [setup_kept $before $setup_margin]} {
+                    dict set refused $name 1
+                    lappend swaps [list hold-clock-$side $name $master $twin]
+                    puts "hold by clock: $name $master -> $twin ($side), deficit [format %.2f $deficit] -> [format %.2f $now] ps"
+                    set deficit $now
+                    incr swapped
+                    break
+                }
+                swap_cell $driver $master
+                dict set refused $name 1
+            }
+        }
+        puts "hold by clock, pass $pass: [llength $misses] failing endpoints, $swapped drivers swapped"
+        if {!$swapped} break
+    }
+}
+
+# Hold below this after the swaps calls for hold buffers and a new route
+set eco_hold_reroute_ps 0.0
+
+set vt_swapped 0
+if {$needed} {
+    # Both rounds see the shift paths too
+    free_scan_enable
+    repair_by_vt setup $eco_setup_margin_ps $eco_hold_margin_ps {L SL}
+    repair_by_vt hold $eco_hold_margin_ps $eco_setup_margin_ps {SL L L R}
+    repair_hold_by_clock $eco_hold_margin_ps $eco_setup_margin_ps
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    set vt_swapped [llength $swaps]
+    set file [open $build_dir/reports/10_eco_vt_swaps.txt w]
+    foreach swap $swaps { puts $file [join $swap "  "] }
+    close $file
+    puts "cells swapped by Vt: $vt_swapped"
+
+    free_scan_enable
+    set after_vt [worst_slacks]
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    puts "after the Vt swaps: $after_vt"
+    # Hold buffers need a new detailed route of the whole block (about 80
+    # minutes and 40 GB in run E10), so they are kept for real misses: a
+    # pin that the swaps leave between 0 and the margin stays as it is.
+    set hold_left 0
+    dict for {corner slacks} $after_vt {
+        if {[dict get $slacks hold] < $eco_hold_reroute_ps} { set hold_left 1 }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair by hold buffers
+# ---------------------------------------------------------------------------
+
+# Only hold misses that no swap could mend get buffers, which need a new
+# route. Setup is not repaired here: the resizer builds each net that it
+# changes from that net's global route, and on this block it stopped on a
+# net whose route did not reach all its pins (RSZ-0074, runs E7 to E9).
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -87,16 +318,11 @@ proc masters {} {
     return $found
 }
 
-# The resizer builds each net that it changes from that net's global route.
-# Hold and setup are repaired in two incremental rounds, each closed by its
-# own global route, so that nets changed by the first have routes in the
-# second. Only nets whose pins change lose their detailed wires.
-if {$needed} {
+set fill_cells [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
+
+if {$needed && $hold_left} {
     remove_fillers
     set pins_before [net_pins]
-
-    # Round 1: hold. Hold buffers are kept out of SLVT, which is capped and
-    # left to setup.
     set masters_before [masters]
     global_route -start_incremental
     free_scan_enable
@@ -140,34 +366,8 @@ if {$needed} {
     set_dont_use $dont_use
     set_case_analysis 0 [get_ports $scan_enable_port]
     legalize_new_cells $masters_before
-    global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion_hold.rpt
 
-    # Round 2: setup. Flops are not sized (SDF* is not used by repair), so
-    # a flop at a failing setup endpoint takes its SLVT twin, which has the
-    # same layout and a shorter setup time.
-    set masters_before [masters]
-    global_route -start_incremental
-    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap} message]} {
-        # RSZ-0074 on a net whose global route does not reach all its pins
-        # (runs E7 to E9): setup is repaired on placement estimates instead
-        puts "setup repair on global routes stopped: $message"
-        estimate_parasitics -placement
-        repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap
-    }
-    set swapped 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![regsub {^(SDF\S+)_L$} $master {\1_SL} twin]} continue
-        set pin [sta::find_pin "[$inst getName]/D"]
-        if {$pin eq "" || $pin eq "NULL"} continue
-        if {[get_property $pin slack_max] >= $eco_setup_margin_ps} continue
-        $inst swapMaster [[ord::get_db] findMaster $twin]
-        incr swapped
-    }
-    puts "flops swapped to SLVT: $swapped"
-    legalize_new_cells $masters_before
-
-    # Every net whose pins changed in either round loses its wires
+    # Every net whose pins changed loses its wires
     set pins_after [net_pins]
     set rerouted 0
     dict for {name pins} $pins_after {
@@ -178,7 +378,7 @@ if {$needed} {
             incr rerouted
         }
     }
-    puts "nets to route again: $rerouted"
+    puts "nets with wires removed: $rerouted"
     global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
     global_connect
 
@@ -211,10 +411,21 @@ if {$needed} {
     if {$violations > 0} {
         puts "WARNING: $violations routing violations remain, see reports/10_eco_route_drc.rpt"
     }
-
-    # SLVT fill beside SLVT cells, as in the routing stage
-    filler_placement [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
+    filler_placement $fill_cells
     global_connect
+} elseif {$vt_swapped} {
+    # Gaps next to cells that became SLVT take SLVT fill, as in the
+    # routing stage. Fill has no signal pins, so no wire changes.
+    remove_fillers
+    filler_placement $fill_cells
+    global_connect
+}
+
+if {$needed} {
+    free_scan_enable
+    puts "after the ECO: [worst_slacks]"
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    report_stage 10_eco_after_repair
 }
 
 # ---------------------------------------------------------------------------

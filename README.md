@@ -56,7 +56,7 @@ a run of that check on a bad input that must fail.
 | `make ci` | the CI checks above |
 | `make place` | synthesis to detailed placement in build/roraima_vpu |
 | `make final views` | clock tree, routing, ECO stage, GDS, LEF and Liberty views |
-| `make signoff` | the whole flow from RTL to GDS, `signoff run` and the project's own checks |
+| `make signoff` | the whole flow from RTL to GDS, then side by side the views, the IR report, `signoff run` and the project's own checks with their failure cases; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
