@@ -43,10 +43,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/final.sha
 	test -s $@
 
 .PHONY: routed_image
-routed_image: runs/$(DESIGN)_routed.png
+routed_image: runs/$(DESIGN)_routed.png runs/$(DESIGN)_ir.png
 
 runs/$(DESIGN)_routed.png: $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.png $@
+
+runs/$(DESIGN)_ir.png: $(BUILD_DIR)/final.gds scripts/ir_map.py
+	python3 scripts/ir_map.py $(BUILD_DIR) --out $@
 
 # ---------------------------------------------------------------------------
 # Static IR drop
@@ -55,6 +58,7 @@ runs/$(DESIGN)_routed.png: $(BUILD_DIR)/final.gds
 .PHONY: ir
 ir: $(BUILD_DIR)/final.gds
 	cat $(BUILD_DIR)/reports/final_ir.rpt
+	python3 scripts/ir_map.py $(BUILD_DIR) --out $(BUILD_DIR)/ir_map.png
 	! grep -q ' over the ' $(BUILD_DIR)/reports/final_ir.rpt
 
 # ---------------------------------------------------------------------------
