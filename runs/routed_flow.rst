@@ -286,6 +286,8 @@ Router layers                   ``set_routing_layers`` only      DRT-0509 (secti
 Clock layers                    M3 to M7                         clocks detoured on M4 to M7 (runs.rst 5)
 Fill                            LVT and SLVT                     DPL-0050 (section 5)
 ECO trigger                     setup below 0, hold below 2 ps   at either corner, scan_en free
+ECO repair                      Vt swaps, then clock leaf swaps  no wire changes (runs.rst 7)
+ECO hold buffers                hold below 0 after the swaps     a new route of the block (runs.rst 7)
 =============================== ================================ =============================================
 
 9 Not run

@@ -44,6 +44,9 @@ R7    e299a00      detailed route -28.7      -128.4     +12.6/-1.1 \-        0  
 E7    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, RSZ-0074
 E8    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, RSZ-0074
 E9    e299a00      ECO            \-         \-         \-         \-        \-      \-        \-           section 6, hold only
+R8    8bcc7fa      detailed route -28.7      -128.4     +12.6/-1.1 0         0       99,271    24,970       section 7, fresh build
+E10   uncommitted  ECO            +8.7       0          +12.6/-1.1 \-        \-      \-        \-           section 7, stopped
+E11   0a540de      ECO            +8.7       0          +12.6/+1.6 \-        \-      99,271    24,970       section 7
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -255,3 +258,86 @@ of the whole block had passed 60% of its first pass with 182 violations
 after 23 minutes when the session ended, so run E9 has no routed result, and
 the final stage, GDS, views and sign-off run did not start.
 
+7 ECO by threshold voltage
+==========================
+
+The resizer's setup repair stopped with RSZ-0074 on the routed database
+(runs E7 to E9), and a repair that adds or moves cells needs a new detailed
+route of the whole block. The ECO stage therefore repairs by threshold
+voltage first. The LVT, SLVT and RVT flavours of a cell share its layout
+and pins, so a swap moves no cell and changes no wire, and the parasitics
+that the routing stage extracted stay those of the layout. Each pass takes
+the worst path into every failing endpoint, with scan_en free:
+
+- setup: the cell with the largest stage delay that has an SLVT twin goes
+  from LVT to SLVT;
+- hold: the cell with the most setup slack that has a slower twin goes from
+  SLVT to LVT, or from LVT to RVT where the RVT Liberty is read (buffers and
+  inverters only);
+- a swap is undone if the other check through the cell falls below its
+  margin and got worse.
+
+Run E10 (the stage of that day, at the end of the previous session) swapped
+18 cells from LVT to SLVT in two setup passes: seven HB4xp67 hold buffers of
+the tree stage, three buffers of the placement repair and eight logic
+cells. On the routing stage's SPEF this gave, with scan_en free::
+
+   before the ECO:       slow setup -28.7  hold +12.6   fast setup +189.0  hold -1.07
+   after the Vt swaps:   slow setup  +8.7  hold +12.6   fast setup +189.0  hold -1.07
+
+The hold round swapped nothing. The three hold misses were
+``u_scalar_unit.u_multiplier.stage1_rows[1]_reg/SI`` (-1.07 ps, from
+``stage1_rows[130]_reg``), ``u_lane[5].u_first_multiplier.stage1_product[11]_reg/SI``
+(-0.06 ps) and ``u_rowbuf2.u_macro/addr_in[7]`` (-0.02 ps). The first two are
+scan links from one flop's QN straight to the next flop's SI, with no cell
+between, clocked from different leaves; the third passes an AND2x2 and an
+AOI21x1, for which no RVT Liberty is read. Single swaps tried by hand on the
+first miss: the capture flop from LVT to SLVT made it worse (-2.77 ps), and
+the launch leaf's buffer ``clkbuf_leaf_229_core_clk_root_regs`` (BUFx8) from
+SLVT to LVT mended it (+2.51 ps) at a cost of 10 ps of setup at that
+endpoint (846 to 836 ps). The stage's fallback then put in two hold buffers
+and started an incremental detailed route of the whole block, which stood at
+90% of its first pass with 199 violations after 50 minutes at 8 threads and
+40 GB. The machine was replaced during that route, so run E10 has no routed
+result.
+
+The stage was changed in two ways for the next run:
+
+- a third round tries the clock leaf of each remaining hold miss: the
+  driver of the launch leaf one flavour slower, or that of the capture leaf
+  one flavour faster. A leaf clocks many registers, so a swap is kept only
+  if the total hold deficit under the 2 ps margin shrinks and no corner's
+  worst setup slack falls below both its old value and 0;
+- hold buffers, and the new route that they need, are kept for hold below
+  0 ps after the swaps. An endpoint left between 0 and the 2 ps margin
+  stays as it is.
+
+The build folder of runs R7 to E10 was lost with the machine, so run R8
+built the block again from synthesis with the flow files of commit 8bcc7fa,
+which for synthesis to detailed routing equal those of runs P6, C7, G7 and
+R7. Every figure that was compared came out the same: 0.3 ps setup after the
+tree, -9.5 ps (-38.9 ps total) after global route with no overflow, the
+violation counts of the eight routing passes (37,224 down to 0) and the
+-28.7 ps and -128.4 ps of the extracted block. The route took 2 h 33 min at
+12 threads this time, with a peak of 38.9 GB, while other work ran beside it.
+
+Run E11, the stage of commit 0a540de on the database of run R8, made the
+same 18 setup swaps as run E10 and then four clock-leaf swaps, all on the
+launch side and all from SLVT to LVT::
+
+   clkbuf_leaf_229_core_clk_root_regs                      BUFx8   deficit 9.05 -> 5.98 ps
+   clkbuf_leaf_29_lane_clk[6]                              BUFx8           5.98 -> 4.25 ps
+   clkbuf_leaf_133_core_clk_root_regs                      BUFx8           4.25 -> 2.46 ps
+   clkbuf_4_6__f_u_rope_slot.u_word_clock_gate[13].gated_clk  BUFx12       2.46 -> 1.00 ps
+
+The deficit is the sum over endpoints of what they lack of the 2 ps margin,
+with scan_en free. A second pass found no further swap that passed the
+checks, and three endpoints stayed between 0 and 2 ps, so no hold buffer
+was added and the block was not routed again. On the routing stage's SPEF,
+with scan_en free::
+
+   after the ECO:        slow setup  +8.7  hold +12.6   fast setup +189.0  hold +1.55
+
+The worst setup endpoints are now the store data registers of the sequencer
+(``u_sequencer.store_data[118]_reg/D``, +8.68 ps). The swaps are listed in
+reports/10_eco_vt_swaps.txt of the build folder. The stage took 7 minutes.
