@@ -47,6 +47,8 @@ E9    e299a00      ECO            \-         \-         \-         \-        \- 
 R8    8bcc7fa      detailed route -28.7      -128.4     +12.6/-1.1 0         0       99,271    24,970       section 7, fresh build
 E10   uncommitted  ECO            +8.7       0          +12.6/-1.1 \-        \-      \-        \-           section 7, stopped
 E11   0a540de      ECO            +8.7       0          +12.6/+1.6 \-        \-      99,271    24,970       section 7
+F11   0a540de      final          +8.7       0          +12.6/+1.6 \-        \-      99,271    24,970       section 8
+SO1   0a540de      sign-off       +8.7       0          -39.7      \-        pass    99,271    \-           section 8, shift hold
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -341,3 +343,40 @@ with scan_en free::
 The worst setup endpoints are now the store data registers of the sequencer
 (``u_sequencer.store_data[118]_reg/D``, +8.68 ps). The swaps are listed in
 reports/10_eco_vt_swaps.txt of the build folder. The stage took 7 minutes.
+
+8 Final stage and sign-off run
+==============================
+
+Run F11, the final stage on the database of run E11, extracted the block
+again and found the same slack as the ECO stage (+8.7 ps setup at SS,
++1.6 ps hold at FF), 2,999 SLVT cells of 99,271 (3.0%), 17 M7 bands clear in
+the GDS, and a static IR drop of 2.06% on VDD and 2.05% on VSS by OpenROAD's
+analysis with its default activity (223 mW). The worst drop lies in a row
+of logic at about (87.6, 61.3) um. On the clock-tree database, with the
+same analysis, it had been 1.56% and 1.60% (216 mW).
+
+Sign-off run SO1 is ``make signoff SIGNOFF_RECORD=--record``, which after
+the final stage ran the views, the IR report, ``signoff run`` and the own
+checks side by side; ``signoff run`` took 74 minutes at 8 cores. Every
+check of the command passed or failed only on its stale row in
+signoff/pending, except three:
+
+- slack: in shift mode, hold misses at 5 of 28,764 endpoints, -39.7 ps at
+  SS, -27.9 ps at TT and -22.3 ps at FF. The worst path runs from
+  ``scan_in[1]`` straight to ``u_lane[2].u_exp2.stage2_carry[1]_reg/SI``,
+  whose clock passes the lane clock gate and arrives at 316 ps, against
+  268 ps at the port register that the input delay refers to. Func mode met
+  setup and hold at SS, TT and FF;
+- clocks: the clock slew at TT is 65.7 ps at 10 of 13,816 register clock
+  pins (worst ``u_rowbuf0.read_data[120]_reg/CLK``) against 60 ps;
+- electrical: 59 ports meet logic without a buffer.
+
+The sign-off's own extraction and timing gave +8.677 ps setup, the same as
+the flow's. Its IR check, at the workload's power of 86.9 mW at TT, gave
+0.54% on VDD and 0.48% on VSS. DRC ran on 99 of the die's 494 windows. The
+own checks passed on the routed files: scan shift (16 chains, 256 bits
+each), four-state, SLVT 3.02%, utilization 54.21% at a die aspect of 1.390,
+port skew (data_in up to 35.6 ps from the mean at SS, listed under
+``[[timing.offset]]``) and the loop report (+21.0 ps setup at SS), and each
+failure case failed as expected. The ``ir`` step failed on the flow's own
+estimate above.

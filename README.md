@@ -65,29 +65,44 @@ link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
 ## 4 Results
 
 The targets of the specification are compared below with the measured
-results. Each figure names the run that gave it. Runs are listed in
-runs/runs.rst. The function figures come from the function checks at
-commits 15cda62 and e299a00 (the RTL is the same), and the flow figures from
-the netlist of commit 8529b2f.
+results. Each figure names the run that gave it; runs are listed in
+runs/runs.rst. Sign-off run SO1 is `make signoff SIGNOFF_RECORD=--record` on
+the routed block of runs R8, E11 and F11 (commit 0a540de for the flow, RTL
+of commit 15cda62); its figures are in runs/signoff.csv. Its verdict was
+SIGNOFF FAIL only because signoff/pending still held rows for checks that
+then passed, which were removed after it; the misses left are slack,
+clocks and electrical, listed in signoff/pending. A second run with the
+updated list has not been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | function checks, commits 15cda62 and e299a00 |
-| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | function checks, commit 15cda62 |
-| Mutants caught, all and control | 85% and 70% | 90% and 95% | function checks, commit 15cda62 |
-| Logic checks of the placed netlist (size, equiv, rtl, structure, crossings, gatesim) | pass | all pass, rtl with 421 of 43,137 points on random cycles | P6 |
-| core_clk setup at SS, placed (5% OCV, 30 ps uncertainty, ideal clocks) | WNS at least -50 ps | +3.8 ps | P5 |
-| core_clk setup at SS and hold at FF after the clock tree | no negative slack | +0.3 ps setup, +5.0 ps hold | C5, C7 |
-| core_clk setup at SS and hold at SS/FF after global route | no negative slack | -9.5 ps setup, +12.0/-5.6 ps hold | G7 |
-| Setup and hold on the routed, extracted block, both modes and corners | no negative slack | -28.7 ps setup at SS, +12.6/-1.1 ps hold at SS/FF, on the flow's extraction in func mode; the sign-off has not timed it | R7 |
-| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,858 synthesized, 99,271 after global route | P6, G7 |
-| SLVT share | at most 28% of cells | 0.02% placed | P5 |
-| Utilization and aspect ratio | 53% at 1.4:1 | 51.7% placed, core 253.9 x 181.4 um (1.399) | P5 |
-| Global route overflow, signal layers M2 to M7 (clocks M3 to M7), M7 bands | no overflow, 17 bands free | 0 overflow, bands free | G7 |
-| Loop paths (sum and running maximum), setup at SS | positive | +31.4 ps placed, +14.9 ps after the clock tree | P5, C5 |
-| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | P5 |
-| Static IR drop | at most 2% on each rail | 1.56% on VDD and 1.59% on VSS with the revised grid, 7.60% and 8.25% with the first (flow's own estimate on the placed database, default activity) | I3, I0 |
-| Detailed route, DRC, LVS, antennas, GDS, views, power | clean, produced | routed with no violation by the router's count; ECO repaired hold only; GDS, views, DRC, LVS and power not reached | R7 |
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | SO1 |
+| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | SO1 |
+| Mutants caught, all and control | 85% and 70% | 90% and 95%; survivors 2, 4, 26 and 104 | SO1 |
+| Logic checks of the final netlist (size, equiv, rtl, structure, crossings, gatesim) | pass | all pass, rtl with 419 of 43,137 points on random cycles | SO1 |
+| Setup and hold, func mode, SS, TT and FF | no negative slack | pass; +8.7 ps setup worst | SO1 |
+| Hold, shift mode | no negative slack | -39.7 ps at SS, -27.9 ps TT, -22.3 ps FF, 5 endpoints from scan_in | SO1 |
+| Clock slew | at most 60 ps | 65.7 ps at TT at 10 of 13,816 register clock pins | SO1 |
+| Port buffers | a buffer at every digital port | 59 ports without | SO1 |
+| Setup at SS and hold at FF on the flow's extraction | no negative slack | -28.7 ps and -1.1 ps routed; +8.7 ps and +1.6 ps after the ECO | R8, E11 |
+| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,849 synthesized, 99,271 routed | SO1, R8 |
+| SLVT share | at most 28% of cells | 3.02% | own check, F11 |
+| Utilization and aspect ratio | 53% at 1.4:1 | 54.21% routed, core 253.9 x 181.4 um (1.399), die 258.2 x 185.8 um | own check, F11 |
+| Global route overflow, M2 to M7 (clocks M3 to M7), M7 bands | no overflow, 17 bands free | 0 overflow, 17 bands free in the GDS | R8, F11 |
+| Detailed route, routing and DRC checks, LVS, antennas | clean | 0 router violations; sign-off routing, DRC (99 of 494 windows), LVS (metal traced to pins, no LVS deck in the kit) and antenna (no antenna rules in the kit) pass | R8, SO1 |
+| Loop paths (sum and running maximum) | positive slack at SS and FF | +21.0 ps setup at SS, worst `u_accumulator.sum_value[12]_reg/D` | own check, F11 |
+| Port register clock offset | listed where late on purpose | data_in registers up to 35.6 ps from the mean at SS, listed under `[[timing.offset]]`; the clocks check failed on slew alone | own check, SO1 |
+| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | own check, F11 |
+| Power, workload run | reported | 86.9 mW at TT | SO1 |
+| Static IR drop | at most 2% on each rail | 0.54% VDD, 0.48% VSS at the workload's power; the flow's own estimate with default activity gives 2.06% and 2.05% | SO1, F11 |
+| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty, netlist, SPEF, SDC, IR map | F11, SO1 |
+
+<img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
+
+The routed block of run F11, drawn by the final stage without the supply
+grid. The IR map of the flow's own analysis (runs/roraima_vpu_ir.png, VDD
+left and VSS right, 2 um bins on a scale from 0 to the 2% limit, white
+over it) is drawn by scripts/ir_map.py.
 
 ## 5 Status
 
@@ -107,34 +122,27 @@ The following is closed:
 What is open is listed in signoff/pending, a row for each miss with its
 figure, and summarized below.
 
-- Detailed route R7 finished with no violation by the router's count (8
-  passes, 2 h 19 min at 12 threads). On the flow's extraction setup is
-  28.7 ps short at SS, at the write data of the softmax statistics SRAM, and
-  hold 1.1 ps short at FF. The ECO stage repaired hold, but its setup repair
-  stopped with RSZ-0074 on one net's global route, and on placement
-  estimates it found nothing to repair (runs E7 to E9). Run E9 was still
-  routing when the session ended and the final stage did not start, so the
-  GDS, the hand-off views, the
-  sign-off's extraction and timing, DRC, LVS, power and IR drop on the
-  routed block have not been produced, and `make signoff` has not been run
-  end to end.
-- The first global route of this session (run G6) took clock nets on M4 to
-  M7 as before, and detoured rope-word clock nets by up to 390 um, which
-  clocked them up to 390 ps after the mean register clock. Clock nets now take M3 to M7 (run G7,
-  runs/runs.rst section 5).
-- The revised power grid (full-height M7 columns, wider and denser M5 and
-  M6) estimates 1.6% per rail on the placed database (run I3), against about
-  8% for the first grid. The sign-off's own IR check has not run.
+- Hold in shift mode misses at 5 endpoints by up to 39.7 ps at SS (run
+  SO1). Each is a scan_in port wired straight to the first flop of a chain
+  that sits on a gated lane clock, about 48 ps later than the port register
+  that the input delay refers to. The func constraints leave hold from
+  scan_in to the shift mode, and the ECO stage times func mode only, so the
+  flow never saw these paths. A delay at those ports, or chains that start
+  on the register tree, needs placement and a new route.
+- 59 ports meet logic with no buffer between (run SO1); no stage puts a
+  buffer at a data or control port yet.
+- The clock slew at TT is 65.7 ps at 10 register clock pins against 60 ps
+  (run SO1). The flow times SS and FF only.
+- The flow's own IR analysis with default activity gives 2.06% on VDD and
+  2.05% on VSS (run F11), while the sign-off's, at the workload's power,
+  gives 0.54% and 0.48% (run SO1). The `ir` step of `make signoff` fails on
+  the former, and is listed as own:ir.
 - The cell count is nearly twice the plan's estimate of 50,000, because the
   eight lanes that the rate needs are larger than planned.
-- Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each.
-- After the clock tree (runs C5 and C7) the data-in registers arrive up to
-  35.4 ps from the mean of core_clk at SS (`u_in_stage.open_beats[9]_reg`),
-  because the tree stage clocks them late on purpose. They are listed under
-  `[[timing.offset]]` with that reason; the sign-off's clocks check has not
-  judged them yet. Its bar on ASAP7 is 5% of the period or 30 ps, and the
-  tree stage's comment that the late chain keeps them within the port skew
-  limit has not been checked against it.
-- The own checks have run on the placed database only; port-skew and
-  loop-report, which now share their OpenROAD set-up, were run again on the
-  placed database of run P6.
+- Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each;
+  the three equivalents are argued from the RTL, not proved.
+- The DRC check ran the kit's deck on 99 of the die's 494 windows, and the
+  SRAMs are black boxes without layout. The LVS check traced metal to the
+  cells' pins, since the kit has no LVS deck.
+- The ECO stage's fallback (hold buffers and an incremental detailed route)
+  did not run to its end in any run: run E10 was cut off during its route.
