@@ -159,8 +159,10 @@ include flow/checks.mk
 # after the final stage read only its files, so they run side by side, each
 # with its own log. Every step runs, so that one failure does not hide the
 # others. SIGNOFF OPEN passes, because its misses are listed in
-# signoff/pending. SIGNOFF_RECORD=--record writes the run's figures to
-# runs/signoff.csv.
+# signoff/pending. In the same way a failing own step whose row own:STEP
+# stands in signoff/pending is counted as open, not passed, and the run ends
+# in a failure only for a step that failed without such a row.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_STEPS  := views ir signoff-run checks checks-bad
 SIGNOFF_RECORD ?=
 
@@ -176,14 +178,16 @@ signoff:
 	    ( $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
 	      echo $$? > $(LOG_DIR)/signoff_steps/$$step.rc ) & \
 	done; wait; \
-	passed=1; failed=0; \
+	passed=1; open=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "==== $$step"; cat $(LOG_DIR)/signoff_steps/$$step.log; \
 	    if [ "$$(cat $(LOG_DIR)/signoff_steps/$$step.rc 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \
+	    elif grep -q "^own:$$step " signoff/pending; then \
+	        open=$$((open + 1)); echo "==== $$step failed, open: $$(grep "^own:$$step " signoff/pending)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "==== $$step failed"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0

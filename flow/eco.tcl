@@ -1,11 +1,13 @@
 # ---------------------------------------------------------------------------
-# eco.tcl    Timing ECO on the routed database
+# eco.tcl    Threshold-voltage ECO after the structural round
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
 source flow/settings_backend.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
-read_checkpoint 9_detail_route
+read_db $build_dir/10_eco_route.odb
+read_eco_constraints
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $dont_use
@@ -16,21 +18,13 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ---------------------------------------------------------------------------
 
-# The SPEF comes from the routing stage, which extracted it after writing
-# its database. Extraction in this session would drop the router's patches.
+# The SPEF comes from the structural ECO (eco_route.tcl), which extracted
+# it after writing its database. Extraction in this session would drop the
+# router's patches.
 foreach corner [dict keys $lib_corners] {
-    read_spef -corner $corner $build_dir/9_detail_route.spef
+    read_spef -corner $corner $build_dir/10_eco_route.spef
 }
 report_stage 10_eco_before_repair
-
-proc worst_slacks {} {
-    set found {}
-    foreach corner [dict keys $::lib_corners] {
-        dict set found $corner setup [sta::worst_slack -max -scene $corner]
-        dict set found $corner hold  [sta::worst_slack -min -scene $corner]
-    }
-    return $found
-}
 
 # Hold is judged with scan_en free, so that the shift paths count too
 free_scan_enable
@@ -244,9 +238,6 @@ proc repair_hold_by_clock {margin setup_margin} {
     }
 }
 
-# Hold below this after the swaps calls for hold buffers and a new route
-set eco_hold_reroute_ps 0.0
-
 set vt_swapped 0
 if {$needed} {
     # Both rounds see the shift paths too
@@ -265,155 +256,20 @@ if {$needed} {
     set after_vt [worst_slacks]
     set_case_analysis 0 [get_ports $scan_enable_port]
     puts "after the Vt swaps: $after_vt"
-    # Hold buffers need a new detailed route of the whole block (about 80
-    # minutes and 40 GB in run E10), so they are kept for real misses: a
-    # pin that the swaps leave between 0 and the margin stays as it is.
-    set hold_left 0
+    # A miss left here is not repaired by cells: it stays for the sign-off
+    # to report, and a delay cell for it would need another route
     dict for {corner slacks} $after_vt {
-        if {[dict get $slacks hold] < $eco_hold_reroute_ps} { set hold_left 1 }
-    }
-}
-
-# ---------------------------------------------------------------------------
-# Repair by hold buffers
-# ---------------------------------------------------------------------------
-
-# Only hold misses that no swap could mend get buffers, which need a new
-# route. Setup is not repaired here: the resizer builds each net that it
-# changes from that net's global route, and on this block it stopped on a
-# net whose route did not reach all its pins (RSZ-0074, runs E7 to E9).
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+        foreach kind {setup hold} {
+            if {[dict get $slacks $kind] < 0} {
+                puts "WARNING: $kind at $corner stays at [format %.1f [dict get $slacks $kind]] ps after the swaps"
+            }
         }
-        dict set pins [$net getName] [lsort $names]
     }
-    return $pins
-}
-
-# Only new and resized cells move in legalization
-proc legalize_new_cells {masters_before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
-proc masters {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [[$inst getMaster] getName]
-    }
-    return $found
 }
 
 set fill_cells [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
 
-if {$needed && $hold_left} {
-    remove_fillers
-    set pins_before [net_pins]
-    set masters_before [masters]
-    global_route -start_incremental
-    free_scan_enable
-    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    unset_dont_use [get_lib_cells $hold_delay_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $repair_buffer_share
-
-    # Repair can leave an endpoint (RSZ-0064) whose driver also feeds
-    # setup-critical loads. Such a pin gets delay cells of its own, one at a
-    # time, while its own setup slack covers about twice the hold deficit,
-    # since the cell is slower at SS than at FF.
-    set hold_cell         HB2xp67_ASAP7_75t_L
-    set hold_cells_at_pin 4
-
-    # The pins are taken before any edit, since an edit frees the paths.
-    set hold_pins {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-        lappend hold_pins [$path_end pin]
-    }
-    set delayed 0
-    foreach pin $hold_pins {
-        set name [get_full_name $pin]
-        for {set step 0} {$step < $hold_cells_at_pin} {incr step} {
-            set deficit [expr {$eco_hold_margin_ps - [get_property $pin slack_min]}]
-            if {$deficit <= 0} break
-            if {[get_property $pin slack_max] < $eco_setup_margin_ps + 2.5 * $deficit} {
-                puts "hold at $name: [format %.1f $deficit] ps short, no setup slack for a delay cell"
-                break
-            }
-            if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
-                            -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed} message]} {
-                puts "hold at $name: no delay cell ($message)"
-                break
-            }
-            incr delayed
-        }
-    }
-    puts "delay cells at hold endpoints: $delayed"
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use $dont_use
-    set_case_analysis 0 [get_ports $scan_enable_port]
-    legalize_new_cells $masters_before
-
-    # Every net whose pins changed loses its wires
-    set pins_after [net_pins]
-    set rerouted 0
-    dict for {name pins} $pins_after {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "nets with wires removed: $rerouted"
-    global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
-    global_connect
-
-    # The router can stop on a pin without an access point (DRT-1231) on
-    # a net that the repair did not touch. That net loses its wires and
-    # the route is run again.
-    set attempts 0
-    while {[catch {
-        detailed_route -output_drc $build_dir/reports/10_eco_route_drc.rpt \
-            -droute_end_iter $route_end_iteration -verbose 1
-    } message]} {
-        incr attempts
-        if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-            error $message
-        }
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error $message
-        }
-        puts "route again without the wires of [[$iterm getNet] getName]"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-    set violations [drt::detailed_route_num_drvs]
-    puts "routing violations after the ECO: $violations"
-    # As in the routing stage, violations are reported and left to the
-    # sign-off's routing and DRC checks.
-    set report [open $build_dir/reports/10_eco_route_violations.txt w]
-    puts $report $violations
-    close $report
-    if {$violations > 0} {
-        puts "WARNING: $violations routing violations remain, see reports/10_eco_route_drc.rpt"
-    }
-    filler_placement $fill_cells
-    global_connect
-} elseif {$vt_swapped} {
+if {$vt_swapped} {
     # Gaps next to cells that became SLVT take SLVT fill, as in the
     # routing stage. Fill has no signal pins, so no wire changes.
     remove_fillers
@@ -421,6 +277,7 @@ if {$needed && $hold_left} {
     global_connect
 }
 
+puts "worst register clock slew at SS: [worst_clock_pin_slew]"
 if {$needed} {
     free_scan_enable
     puts "after the ECO: [worst_slacks]"
