@@ -267,7 +267,10 @@ if {$needed} {
     }
 }
 
-set fill_cells [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
+# A buffer swapped to RVT for hold needs RVT fill beside it (DPL-0050)
+set fill_cells [concat $filler_cells \
+                    [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }] \
+                    [lmap cell $filler_cells { string map {_75t_L _75t_R} $cell }]]
 
 if {$vt_swapped} {
     # Gaps next to cells that became SLVT take SLVT fill, as in the

@@ -23,7 +23,9 @@ check_constraints
 
 # SLVT is capped by the specification, as a share of all cells. Fill of
 # both flavors and the taps are left out of the count and the netlist.
-set fill_cells [concat $filler_cells [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }]]
+set fill_cells [concat $filler_cells \
+                    [lmap cell $filler_cells { string map {_75t_L _75t_SL} $cell }] \
+                    [lmap cell $filler_cells { string map {_75t_L _75t_R} $cell }]]
 set physical_cells [list {*}$fill_cells $tap_cell]
 set cells 0
 set slvt 0
