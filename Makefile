@@ -174,9 +174,10 @@ signoff:
 	@mkdir -p $(LOG_DIR)/signoff_steps
 	@echo "==== final"; \
 	if ! $(MAKE) --no-print-directory final; then echo "==== final failed"; echo "0 passed, 1 failed"; exit 1; fi; \
+	rm -f $(LOG_DIR)/signoff_steps/*.rc; \
 	for step in $(SIGNOFF_STEPS); do \
-	    ( $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
-	      echo $$? > $(LOG_DIR)/signoff_steps/$$step.rc ) & \
+	    ( if $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
+	      then echo 0; else echo 1; fi > $(LOG_DIR)/signoff_steps/$$step.rc ) & \
 	done; wait; \
 	passed=1; open=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -285,9 +285,13 @@ scan_en                         buffered before global route     13,968 pins on 
 Router layers                   ``set_routing_layers`` only      DRT-0509 (section 4)
 Clock layers                    M3 to M7                         clocks detoured on M4 to M7 (runs.rst 5)
 Fill                            LVT and SLVT                     DPL-0050 (section 5)
+ECO structural round            port buffers, leaf drivers, HB4  cells that a swap cannot give (runs.rst 9)
+ECO port buffer                 BUFx4 at inputs that meet logic  a buffer at each port (runs.rst 9)
+ECO clock leaf move             registers over 58 ps at SS       60 ps at TT, 6% apart (runs.rst 9)
+ECO port hold                   HB4 to 10 ps, below 2 ps         shift-mode hold of scan_in (runs.rst 9)
+ECO timing                      func, scan-port hold kept        shift-mode port hold counted (runs.rst 9)
 ECO trigger                     setup below 0, hold below 2 ps   at either corner, scan_en free
 ECO repair                      Vt swaps, then clock leaf swaps  no wire changes (runs.rst 7)
-ECO hold buffers                hold below 0 after the swaps     a new route of the block (runs.rst 7)
 =============================== ================================ =============================================
 
 9 Not run

@@ -49,6 +49,10 @@ E10   uncommitted  ECO            +8.7       0          +12.6/-1.1 \-        \- 
 E11   0a540de      ECO            +8.7       0          +12.6/+1.6 \-        \-      99,271    24,970       section 7
 F11   0a540de      final          +8.7       0          +12.6/+1.6 \-        \-      99,271    24,970       section 8
 SO1   0a540de      sign-off       +8.7       0          -39.7      \-        pass    99,271    \-           section 8, shift hold
+E12R  5b7e01d      ECO route      -28.9      -131.5     +12.9/-1.0 \-        0       99,337    24,977       section 9, structural
+E12   fb3549f      ECO            +8.4       0          +12.9/+1.5 \-        \-      99,337    24,977       section 9
+F12   fb3549f      final          +8.4       0          +12.9/+1.5 \-        \-      99,337    24,977       section 9
+SO2   fb3549f      sign-off       +8.4       0          +1.5       \-        pass    99,337    \-           section 9, SIGNOFF PASS
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -380,3 +384,105 @@ port skew (data_in up to 35.6 ps from the mean at SS, listed under
 ``[[timing.offset]]``) and the loop report (+21.0 ps setup at SS), and each
 failure case failed as expected. The ``ir`` step failed on the flow's own
 estimate above.
+
+9 Structural ECO and second sign-off run
+========================================
+
+Sign-off run SO1 left three misses that a threshold-voltage swap cannot
+mend, since each needs a cell that is added or moved. The ECO stage was
+therefore split in two rounds (commit 5b7e01d):
+
+- a structural round, flow/eco_route.tcl, on the routed database of run R8
+  and its SPEF: a BUFx4 at each input port whose net meets any cell other
+  than a buffer, inverter or delay cell; each leaf clock driver whose
+  registers see more than 58 ps of clock slew at SS moved to the middle of
+  its loads, when it lies more than 8 um from there; and HB4 delay cells in
+  front of each endpoint reached from a port with hold below the stage's
+  2 ps margin, one at a time, until its hold slack reaches 10 ps. The new
+  and moved cells alone are legalized, the nets on them lose their wires,
+  and the block is routed again, then extracted;
+- the threshold-voltage round of section 7, flow/eco.tcl, on that SPEF.
+  Its fallback to hold buffers and a new route, which never finished in
+  any run, was taken out.
+
+Both rounds time the func constraints without the two hold exceptions on
+the scan ports (the file is written to the build folder as
+eco_timing.sdc), with scan_en free, so that the hold of the scan ports
+counts as in shift mode, which sets the same minimum delays at the same mean
+clock arrival.
+
+The 58 ps at SS stands for the typical limit of 60 ps: on the routed block
+of run R8 the worst register clock pin read 69.8 ps at SS (flow) and 65.7 ps
+at TT (sign-off run SO1), so the slow figure is about 6% above the typical
+one, and 58 ps leaves about 3% more.
+
+Run E12R, the structural round on the database of run R8, put 59 buffers at
+input ports (the count that run SO1 gave), moved seven leaf drivers by 30
+to 52 um (six of the gated rope-word trees and ``clkbuf_7_2__f_core_clk_root_regs``,
+which drove ``u_rowbuf0.read_data[120]_reg`` from 42 um away), and added
+seven HB4 delay cells at the first flops of scan chains. 73 cells were
+legalized and 71 nets lost their wires. The detailed route of the whole
+block at 12 threads took 1 h 06 min with a peak of 42.5 GB, and its
+violations went 603, 220, 214 and 0 over four passes. The whole round took
+79 minutes. On its extraction, with scan_en free::
+
+   before (R8):           slow setup -28.7  hold -51.5   fast setup +189.0  hold -26.7
+   after the round:       slow setup -28.9  hold +12.9   fast setup +189.3  hold  -1.04
+   worst register clock slew at SS: 69.8 ps before, 54.9 ps after
+
+The hold figures before the round count the shift-mode port hold that the
+func constraints leave out. Each HB4 gives about 173 ps at SS, so one cell
+was enough at every pin.
+
+The threshold-voltage round (run E12, the first try of which stopped with
+DPL-0050 because one inverter swapped to RVT found no RVT fill; commit
+fb3549f adds RVT fill) swapped 18 cells from LVT to SLVT for setup, one
+inverter from LVT to RVT for hold, and six launch clock-leaf buffers from
+SLVT to LVT, four of them the same as in run E11::
+
+   after the ECO (E12):   slow setup  +8.4  hold +12.9   fast setup +189.3  hold  +1.52
+
+Design area stayed at 24,977 um2 (54% utilization in OpenROAD's count).
+
+Run F12, the final stage on the database of run E12, gave the same slack
+on its own extraction, 2,997 SLVT cells of 99,337 (3.02%; one RVT
+inverter), 17 M7 bands clear in the GDS, and a static drop by OpenROAD's
+analysis at SS and 0.63 V with default activity (223 mW) of 2.06% on VDD
+and 2.05% on VSS, at the same row of logic near (87.6, 61.3) um as in run
+F11.
+
+Sign-off run SO2 is ``make signoff SIGNOFF_RECORD=--record`` at commit
+fb3549f, with the rows of the three misses of run SO1 taken out of
+signoff/pending. ``signoff run`` ended in SIGNOFF PASS: 28 checks passed,
+and frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge. Its figures:
+
+- slack: func and shift mode pass at SS, TT and FF; setup +8.39 ps (func,
+  SS, ``u_host.u_csr.mem_req_reg`` to ``u_sequencer.store_data[118]_reg``),
+  hold +1.52 ps at FF, +7.7 ps at TT and +12.9 ps at SS, all on scan links
+  between registers, in both modes. Shift-mode hold from ``scan_in`` no
+  longer appears among the worst;
+- clocks: clock slew at TT 51.9 ps at worst
+  (``u_rope_slot.g_word[12].value[117]_reg/CLK``), 0 of 13,816 pins over
+  60 ps; port skew 18.7 ps (core_clk) and 1.8 ps (fabric_clk) at SS;
+- electrical: no slew or capacitance over its limit, and no port meets
+  logic without a buffer;
+- ir: 0.52% on VDD and 0.48% on VSS at the workload's activity; power
+  86.9 mW at TT;
+- drc on 99 of the 494 windows, LVS by metal tracing, routing (0 violations,
+  0 opens), coverage 97.3% of lines and 97.8% of branches, mutants 90% and
+  95%, goals 7.986 elements per cycle.
+
+The own checks passed on the routed files (scan shift through 16 chains,
+four-state, SLVT 3.02%, utilization 54.23% at a die aspect of 1.390, port
+skew with data_in up to 35.8 ps from the mean at SS, loop report +21.1 ps
+setup at SS), and every failure case failed as expected. The ``ir`` step
+failed on the flow's own estimate and was counted open through its row
+own:ir, so ``make signoff`` reported 5 steps passed, 1 open and 0 failed.
+A run of ``make signoff SIGNOFF_STEPS="ir no-such-step"`` afterwards
+reported 1 passed, 1 open and 1 failed and ended with an error, so a step
+that fails without its row is not counted open. During run SO2 the failing
+``ir`` step had left no status file, because the recipe's shell stopped on
+the failure before writing it, so an older status file of a step could
+have stood in its place. The status files are now removed before the steps
+start, and a failing step writes its own (the run above used that recipe).

@@ -66,40 +66,41 @@ link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
 
 The targets of the specification are compared below with the measured
 results. Each figure names the run that gave it; runs are listed in
-runs/runs.rst. Sign-off run SO1 is `make signoff SIGNOFF_RECORD=--record` on
-the routed block of runs R8, E11 and F11 (commit 0a540de for the flow, RTL
-of commit 15cda62); its figures are in runs/signoff.csv. Its verdict was
-SIGNOFF FAIL only because signoff/pending still held rows for checks that
-then passed, which were removed after it; the misses left are slack,
-clocks and electrical, listed in signoff/pending. A second run with the
-updated list has not been made.
+runs/runs.rst. Sign-off run SO2 is `make signoff SIGNOFF_RECORD=--record` at
+commit fb3549f on the routed block of runs R8, E12R, E12 and F12 (RTL of
+commit 15cda62); its figures are in runs/signoff.csv. `signoff run` ended in
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable). `make signoff` counted 5 steps passed, 1 open and 0
+failed: the open step is the flow's own IR estimate (`ir`), listed as
+own:ir in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | SO1 |
-| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | SO1 |
-| Mutants caught, all and control | 85% and 70% | 90% and 95%; survivors 2, 4, 26 and 104 | SO1 |
-| Logic checks of the final netlist (size, equiv, rtl, structure, crossings, gatesim) | pass | all pass, rtl with 419 of 43,137 points on random cycles | SO1 |
-| Setup and hold, func mode, SS, TT and FF | no negative slack | pass; +8.7 ps setup worst | SO1 |
-| Hold, shift mode | no negative slack | -39.7 ps at SS, -27.9 ps TT, -22.3 ps FF, 5 endpoints from scan_in | SO1 |
-| Clock slew | at most 60 ps | 65.7 ps at TT at 10 of 13,816 register clock pins | SO1 |
-| Port buffers | a buffer at every digital port | 59 ports without | SO1 |
-| Setup at SS and hold at FF on the flow's extraction | no negative slack | -28.7 ps and -1.1 ps routed; +8.7 ps and +1.6 ps after the ECO | R8, E11 |
-| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,849 synthesized, 99,271 routed | SO1, R8 |
-| SLVT share | at most 28% of cells | 3.02% | own check, F11 |
-| Utilization and aspect ratio | 53% at 1.4:1 | 54.21% routed, core 253.9 x 181.4 um (1.399), die 258.2 x 185.8 um | own check, F11 |
-| Global route overflow, M2 to M7 (clocks M3 to M7), M7 bands | no overflow, 17 bands free | 0 overflow, 17 bands free in the GDS | R8, F11 |
-| Detailed route, routing and DRC checks, LVS, antennas | clean | 0 router violations; sign-off routing, DRC (99 of 494 windows), LVS (metal traced to pins, no LVS deck in the kit) and antenna (no antenna rules in the kit) pass | R8, SO1 |
-| Loop paths (sum and running maximum) | positive slack at SS and FF | +21.0 ps setup at SS, worst `u_accumulator.sum_value[12]_reg/D` | own check, F11 |
-| Port register clock offset | listed where late on purpose | data_in registers up to 35.6 ps from the mean at SS, listed under `[[timing.offset]]`; the clocks check failed on slew alone | own check, SO1 |
-| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | own check, F11 |
-| Power, workload run | reported | 86.9 mW at TT | SO1 |
-| Static IR drop | at most 2% on each rail | 0.54% VDD, 0.48% VSS at the workload's power; the flow's own estimate with default activity gives 2.06% and 2.05% | SO1, F11 |
-| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty, netlist, SPEF, SDC, IR map | F11, SO1 |
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | SO2 |
+| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | SO2 |
+| Mutants caught, all and control | 85% and 70% | 90% and 95%; survivors 2, 4, 26 and 104 | SO2 |
+| Logic checks of the final netlist (size, equiv, rtl, structure, crossings, gatesim) | pass | all pass, rtl with 419 of 43,137 points on random cycles | SO2 |
+| Setup and hold, func mode, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | SO2 |
+| Setup and hold, shift mode, SS, TT and FF | no negative slack | pass; +1.5 ps hold (FF), +638 ps setup (SS) | SO2 |
+| Clock slew at TT | at most 60 ps | 51.9 ps, 0 of 13,816 register clock pins over | SO2 |
+| Port skew at the port registers | ASAP7: 5% of the period or 30 ps | 18.7 ps core_clk, 1.8 ps fabric_clk at SS (func) | SO2 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; 0 ports meet logic without a buffer | SO2 |
+| Setup at SS and hold at FF on the flow's extraction | no negative slack | -28.7 ps and -1.1 ps routed; +8.4 ps and +1.5 ps after the ECO | R8, E12 |
+| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,849 synthesized, 99,337 after the ECO | SO2, F12 |
+| SLVT share | at most 28% of cells | 3.02% | own check, F12 |
+| Utilization and aspect ratio | 53% at 1.4:1 | 54.23% routed, core 253.9 x 181.4 um (1.399), die 258.2 x 185.8 um | own check, F12 |
+| Global route overflow, M2 to M7 (clocks M3 to M7), M7 bands | no overflow, 17 bands free | 0 overflow, 17 bands free in the GDS | R8, F12 |
+| Detailed route, routing and DRC checks, LVS, antennas | clean | 0 router violations after the ECO route; sign-off routing, DRC (99 of 494 windows), LVS (metal traced to pins, no LVS deck in the kit) and antenna (no antenna rules in the kit) pass | E12R, SO2 |
+| Loop paths (sum and running maximum) | positive slack at SS and FF | +21.1 ps setup at SS | own check, F12 |
+| Port register clock offset | listed where late on purpose | data_in registers up to 35.8 ps from the mean at SS, listed under `[[timing.offset]]` | own check, F12 |
+| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | own check, F12 |
+| Power, workload run | reported | 86.9 mW at TT | SO2 |
+| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS at the workload's activity; the flow's own estimate at SS with default activity gives 2.06% and 2.05% | SO2, F12 |
+| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty (each in a session of its own), netlist, SPEF, SDC, IR map | F12, SO2 |
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F11, drawn by the final stage without the supply
+The routed block of run F12, drawn by the final stage without the supply
 grid. The IR map of the flow's own analysis (runs/roraima_vpu_ir.png, VDD
 left and VSS right, 2 um bins on a scale from 0 to the 2% limit, white
 over it) is drawn by scripts/ir_map.py.
@@ -117,26 +118,19 @@ The following is closed:
 - the RTL with eight lanes and nine macros, and the self-checking testbench,
   with coverage and mutants in CI;
 - both SDC modes, the flow from synthesis to GDS and the hand-off views;
-- the project's own checks, each shown failing once on a bad input.
+- the project's own checks, each shown failing once on a bad input;
+- every check of `signoff run`, which ended in SIGNOFF PASS in run SO2.
 
 What is open is listed in signoff/pending, a row for each miss with its
-figure, and summarized below.
+figure, and summarized below. `signoff run` itself ended in SIGNOFF PASS in
+run SO2; the open rows are the project's own.
 
-- Hold in shift mode misses at 5 endpoints by up to 39.7 ps at SS (run
-  SO1). Each is a scan_in port wired straight to the first flop of a chain
-  that sits on a gated lane clock, about 48 ps later than the port register
-  that the input delay refers to. The func constraints leave hold from
-  scan_in to the shift mode, and the ECO stage times func mode only, so the
-  flow never saw these paths. A delay at those ports, or chains that start
-  on the register tree, needs placement and a new route.
-- 59 ports meet logic with no buffer between (run SO1); no stage puts a
-  buffer at a data or control port yet.
-- The clock slew at TT is 65.7 ps at 10 register clock pins against 60 ps
-  (run SO1). The flow times SS and FF only.
-- The flow's own IR analysis with default activity gives 2.06% on VDD and
-  2.05% on VSS (run F11), while the sign-off's, at the workload's power,
-  gives 0.54% and 0.48% (run SO1). The `ir` step of `make signoff` fails on
-  the former, and is listed as own:ir.
+- The flow's own IR analysis, at SS and 0.63 V with OpenROAD's default
+  activity (223 mW), gives 2.06% on VDD and 2.05% on VSS (run F12), with
+  the worst drop in a row of logic near (87.6, 61.3) um. The sign-off's,
+  at the workload's activity (86.9 mW at TT), gives 0.52% and 0.48% (run
+  SO2). The `ir` step of `make signoff` fails on the former and is counted
+  open, as own:ir. No grid or placement change was tried against it.
 - The cell count is nearly twice the plan's estimate of 50,000, because the
   eight lanes that the rate needs are larger than planned.
 - Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each;
@@ -144,5 +138,15 @@ figure, and summarized below.
 - The DRC check ran the kit's deck on 99 of the die's 494 windows, and the
   SRAMs are black boxes without layout. The LVS check traced metal to the
   cells' pins, since the kit has no LVS deck.
-- The ECO stage's fallback (hold buffers and an incremental detailed route)
-  did not run to its end in any run: run E10 was cut off during its route.
+- The hold margins left are small: +1.5 ps at FF in both modes and +7.7 ps
+  at TT (run SO2), on scan links between registers of different clock
+  leaves. The ECO's Vt round stops at 0 ps for those; they would need delay
+  cells and another route of the block.
+- The ECO's structural round estimates the clock slew at TT from SS by a
+  fixed ratio of 6% measured on one routed block (runs.rst section 9); the
+  flow does not time the typical corner itself.
+- The ECO stage's incremental route takes the whole block through the
+  router again (1 h 06 min at 12 threads and 42.5 GB in run E12R). The
+  clock-tree stage still places some leaf drivers 30 to 52 um from their
+  registers; the structural round of the ECO moves them after routing,
+  where the tree stage itself could have avoided them.
