@@ -26,6 +26,7 @@ The design is described by the following documents.
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
+| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO2 |
 
 ## 2 Tools
 
