@@ -60,8 +60,9 @@ a run of that check on a bad input that must fail.
 | `make signoff` | the whole flow from RTL to GDS, then side by side the views, the IR report, `signoff run` and the project's own checks with their failure cases; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
-link to a cache folder. In a fresh clone with an empty HOME, `make ci` passed
-6 of 6 steps in 29.8 minutes at commit e56313f on the 15-core machine.
+link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
+passed 6 of 6 steps in 33.8 minutes at commit 127c240 on the 15-core
+machine.
 
 ## 4 Results
 
