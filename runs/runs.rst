@@ -261,7 +261,7 @@ placement estimates when it stops so; on those estimates it found no setup
 violation, so the ECO repaired hold alone (2 buffers) and left the 28.7 ps
 setup miss of the extracted block in place. Its incremental detailed route
 of the whole block had passed 60% of its first pass with 182 violations
-after 23 minutes when the session ended, so run E9 has no routed result, and
+after 23 minutes when it was stopped, so run E9 has no routed result, and
 the final stage, GDS, views and sign-off run did not start.
 
 7 ECO by threshold voltage
@@ -283,7 +283,7 @@ the worst path into every failing endpoint, with scan_en free:
 - a swap is undone if the other check through the cell falls below its
   margin and got worse.
 
-Run E10 (the stage of that day, at the end of the previous session) swapped
+Run E10 (the stage as it then stood) swapped
 18 cells from LVT to SLVT in two setup passes: seven HB4xp67 hold buffers of
 the tree stage, three buffers of the placement repair and eight logic
 cells. On the routing stage's SPEF this gave, with scan_en free::
