@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 cells
+cells = 100000                      # planned size: 95,849 cells synthesized with eight lanes
 
 [limits]
 ir_drop_pct = 2                     # static drop on each rail
@@ -112,3 +112,13 @@ fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_elements_per_cycle"
 min    = 7.9
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Die at 53% utilization of the frozen design's routed area (24,977 um2 of
+# cells, macros and taps), 1.4:1, with a 2.16 um margin and site snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 49150
