@@ -49,6 +49,10 @@ set synth_period_ps     1000
 set synth_driver        BUFx2_ASAP7_75t_L
 set synth_load_ff       3.9
 
+# The host request and its four copies for the store groups
+set kept_registers      {u_host.u_csr.mem_req u_host.u_csr.mem_req_store}
+set kept_register_count 5
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

@@ -57,6 +57,14 @@ memory_collect
 memory_map
 opt_clean
 
+# Registers that the RTL copies to share out a fanout keep every copy,
+# since opt_merge folds equal registers into one
+set kept {}
+foreach name $kept_registers { lappend kept w:$name }
+select -set kept_registers {*}$kept %u %ci1 t:\$*dff* %i
+select -assert-count $kept_register_count @kept_registers
+setattr -set keep 1 @kept_registers
+
 # ---------------------------------------------------------------------------
 # Generic synthesis
 # ---------------------------------------------------------------------------

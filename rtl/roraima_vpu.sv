@@ -201,6 +201,7 @@ module roraima_vpu (
     // Host side
     logic [15:0]  epsilon;
     logic         host_req;
+    logic [3:0]   host_req_store;
     logic [1:0]   host_select;
     logic         host_write;
     logic [8:0]   host_addr;
@@ -376,6 +377,7 @@ module roraima_vpu (
         .unit_table_write_data  (unit_table_write_data),
         .unit_table_grant       (unit_table_grant),
         .host_req               (host_req),
+        .host_req_store         (host_req_store),
         .host_select            (host_select),
         .host_write             (host_write),
         .host_addr              (host_addr),
@@ -657,6 +659,7 @@ module roraima_vpu (
         .gain_write_blocked    (queued_gain_user | sequencer_gain_user),
         .epsilon               (epsilon),
         .mem_req               (host_req),
+        .mem_req_store         (host_req_store),
         .mem_select            (host_select),
         .mem_write             (host_write),
         .mem_addr              (host_addr),

@@ -22,6 +22,7 @@ module vpu_csr (
     output logic [15:0]  epsilon,
 
     output logic         mem_req,
+    output logic [3:0]   mem_req_store,
     output logic [1:0]   mem_select,
     output logic         mem_write,
     output logic [8:0]   mem_addr,
@@ -159,10 +160,56 @@ module vpu_csr (
     // A write is a read, a merge of the 32-bit lane and a write of the whole
     // word. mem_lock is held from the read request to the write grant so
     // that no operation reaches the macro in between.
+    logic request_next;
+
+    always_comb begin
+        request_next = mem_req;
+        case (step)
+            STEP_IDLE: begin
+                if (access_valid & in_memory & ~refused)
+                    request_next = 1'b1;
+            end
+            STEP_READ: begin
+                if (mem_grant)
+                    request_next = 1'b0;
+            end
+            STEP_DATA: begin
+                if (access_write)
+                    request_next = 1'b1;
+            end
+            STEP_WRITE: begin
+                if (mem_grant)
+                    request_next = 1'b0;
+            end
+            default: begin
+                request_next = mem_req;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            mem_req <= 1'b0;
+        else
+            mem_req <= request_next;
+    end
+
+    // mem_req_store holds four copies of mem_req, one for each 32-bit group
+    // of the sequencer's store register, because a single request bit set
+    // the enable of all 128 store bits through a three-level buffer tree.
+    // Each copy is a register of its own, which synthesis keeps.
+    for (genvar group = 0; group < 4; group++) begin : g_request_copy
+        always_ff @(posedge clk) begin
+            if (rst)
+                mem_req_store[group] <= 1'b0;
+            else
+                mem_req_store[group] <= request_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             step <= STEP_IDLE;
-            mem_req <= 1'b0;
             mem_lock <= 1'b0;
             access_done <= 1'b0;
         end else begin
@@ -172,7 +219,6 @@ module vpu_csr (
                     if (access_valid) begin
                         if (in_memory & ~refused) begin
                             step <= STEP_READ;
-                            mem_req <= 1'b1;
                             mem_lock <= access_write;
                         end else begin
                             access_done <= 1'b1;
@@ -182,7 +228,6 @@ module vpu_csr (
                 STEP_READ: begin
                     if (mem_grant) begin
                         step <= STEP_MACRO;
-                        mem_req <= 1'b0;
                     end
                 end
                 STEP_MACRO: begin
@@ -191,7 +236,6 @@ module vpu_csr (
                 STEP_DATA: begin
                     if (access_write) begin
                         step <= STEP_WRITE;
-                        mem_req <= 1'b1;
                     end else begin
                         step <= STEP_IDLE;
                         access_done <= 1'b1;
@@ -200,7 +244,6 @@ module vpu_csr (
                 STEP_WRITE: begin
                     if (mem_grant) begin
                         step <= STEP_IDLE;
-                        mem_req <= 1'b0;
                         mem_lock <= 1'b0;
                         access_done <= 1'b1;
                     end

@@ -26,6 +26,7 @@ module vpu_host (
     output logic [15:0]  epsilon,
 
     output logic         mem_req,
+    output logic [3:0]   mem_req_store,
     output logic [1:0]   mem_select,
     output logic         mem_write,
     output logic [8:0]   mem_addr,
@@ -122,6 +123,7 @@ module vpu_host (
         .gain_write_blocked    (gain_write_blocked),
         .epsilon               (epsilon),
         .mem_req               (mem_req),
+        .mem_req_store         (mem_req_store),
         .mem_select            (mem_select),
         .mem_write             (mem_write),
         .mem_addr              (mem_addr),

@@ -121,6 +121,7 @@ module vpu_sequencer (
 
     // Host memory port
     input  logic         host_req,
+    input  logic [3:0]   host_req_store,
     input  logic [1:0]   host_select,
     input  logic         host_write,
     input  logic [8:0]   host_addr,
@@ -549,12 +550,31 @@ module vpu_sequencer (
             store_row <= 1'b1;
             store_bank <= write_pointer[1:0];
             store_address <= write_pointer[9:2];
-            store_data <= beat_data;
         end else if (take_load_gain) begin
             store_row <= 1'b0;
             store_bank <= {1'b0, beat_index[0]};
             store_address <= beat_index[8:1];
-            store_data <= beat_data;
+        end
+    end
+
+    // Each 32-bit group of the store word is loaded under its own copy of
+    // the host request, so that no single enable net reaches all 128 bits.
+    // store_load[group] equals take_rmsnorm | take_load_gain.
+    logic       store_accept;
+    logic [3:0] store_gain_taken;
+    logic [3:0] store_reader_issue;
+    logic [3:0] store_load;
+
+    assign store_accept = beat_valid & ((current_rmsnorm & ring_space & (~current_last | row_queue_room)) | current_load_gain);
+
+    for (genvar group = 0; group < 4; group++) begin : g_store_group
+        assign store_gain_taken[group] = (host_req_store[group] | host_lock) & (host_select == 2'd0);
+        assign store_reader_issue[group] = reader_active & credit_available & ~store_gain_taken[group];
+        assign store_load[group] = store_accept & (~store_valid | (store_row ? ~(store_reader_issue[group] & (reader_bank == store_bank)) : ~store_gain_taken[group]));
+
+        always_ff @(posedge clk) begin
+            if (store_load[group])
+                store_data[32 * group +: 32] <= beat_data[32 * group +: 32];
         end
     end
 
