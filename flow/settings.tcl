@@ -21,6 +21,7 @@ set vt_driver       R
 set lib_groups      {AO INVBUF OA SEQ SIMPLE}
 set lib_dates       {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set lib_corners     {slow SS fast FF}
+set typical_corner  {typical TT}
 set macro_masters   {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 
 set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
@@ -57,9 +58,11 @@ set kept_register_count 5
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Growth from synthesis to the placed and repaired block
-set placed_growth       1.16
-set tap_area            260.0
+# Growth of the cell area from synthesis to the routed block after its
+# ECO: 13,837.0 um2 of cells in run F12 over 11,406.6 um2 synthesized
+# (after the removal of synthesis buffers)
+set placed_growth       1.213
+set tap_area            245.1
 set utilization         0.53
 set aspect_ratio        1.4
 set core_margin         2.16
@@ -158,3 +161,7 @@ set place_density       0.62
 set pin_pass_overflow   0.4
 set setup_margin_ps     0
 set slvt_cell_limit     0.28
+
+# Input port buffers; a load of these cells counts as a buffer already
+set port_buffer_cell    BUFx4_ASAP7_75t_L
+set port_buffer_pattern {^(BUF|INV|HB)}
