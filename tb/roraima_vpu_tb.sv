@@ -27,6 +27,8 @@ module roraima_vpu_tb;
   localparam int  IDLE_POLLS        = 400;
   localparam int  QUIET_CYCLES      = 64;
   localparam real MIN_RATE          = 7.9;
+  localparam int  LOOP_ROW_LENGTH   = 4096;
+  localparam int  LOOP_SPLIT_LENGTH = 2048;
 
   localparam logic [31:0] ID_VALUE      = 32'h5256_0108;
   localparam logic [31:0] EPSILON_RESET = 32'h0000_3728;
@@ -149,6 +151,7 @@ module roraima_vpu_tb;
   int    out_hold_cycles = 0;
   int    out_hold_every  = 0;
   bit    loop_mode       = 1'b0;
+  string case_prefix     = "";
 
   // =========================================================================
   // Clocks
@@ -240,6 +243,16 @@ module roraima_vpu_tb;
   int out_last_cycle  [1:6];
   int out_elements    [1:6];
 
+  // Loop streams, 0 the row and 1 the split
+  int loop_desc       [2];
+  int loop_in_begin   [2];
+  int loop_in_end     [2];
+  int loop_out_end    [2];
+  int loop_in_first   [2];
+  int loop_in_last    [2];
+  int loop_out_last   [2];
+  int loop_rises      = 0;
+
   // Fabric-side state
   bit ahb_active         = 1'b0;
   bit ahb_active_before  = 1'b0;
@@ -302,6 +315,57 @@ module roraima_vpu_tb;
       6:       return "SOFTMAX_FINAL";
       default: return "BAD";
     endcase
+  endfunction
+
+  function automatic string loop_stream_name(input int stream);
+    if (stream == 0)
+      return $sformatf("RMSNORM row of %0d elements", LOOP_ROW_LENGTH);
+    return $sformatf("SOFTMAX split of %0d scores", LOOP_SPLIT_LENGTH);
+  endfunction
+
+  // Integer part of a score, floor(s) with the saturation at 2^15
+  function automatic int score_integer(input logic [15:0] score);
+    int exponent;
+    int significand;
+    exponent = score[14:7];
+    if (exponent == 0)
+      return 0;
+    if (exponent >= 142)
+      return score[15] ? -32768 : 32767;
+    significand = 128 + score[6:0];
+    if (score[15])
+      significand = -significand;
+    if (exponent >= 134)
+      return significand <<< (exponent - 134);
+    if (exponent < 103)
+      return score[15] ? -1 : 0;
+    return significand >>> (134 - exponent);
+  endfunction
+
+  // Groups of a new split whose largest integer part exceeds the running
+  // maximum that the groups before them left
+  function automatic int split_rises(input int first_beat, input int beats, input int length);
+    int valid;
+    int value;
+    int group_max;
+    int maximum;
+    int rises;
+    rises   = 0;
+    maximum = 0;
+    for (int b = 0; b < beats; b++) begin
+      valid     = (length - 8 * b >= 8) ? 8 : length - 8 * b;
+      group_max = -32768;
+      for (int lane = 0; lane < valid; lane++) begin
+        value = score_integer(in_mem[first_beat + b][16 * lane +: 16]);
+        if (value > group_max)
+          group_max = value;
+      end
+      if (b > 0 && group_max > maximum)
+        rises = rises + 1;
+      if (b == 0 || group_max > maximum)
+        maximum = group_max;
+    end
+    return rises;
   endfunction
 
   // =========================================================================
@@ -384,6 +448,7 @@ module roraima_vpu_tb;
     int advances_between;
     int gap;
     int softmax_seen;
+    int stream;
     logic [7:0] softmax_entries [4];
 
     in_base          = 0;
@@ -394,6 +459,12 @@ module roraima_vpu_tb;
     advances         = 0;
     advances_between = 0;
     softmax_seen     = 0;
+    for (int s = 0; s < 2; s++) begin
+      loop_desc[s]     = -1;
+      loop_in_begin[s] = -1;
+      loop_in_end[s]   = -1;
+      loop_out_end[s]  = -1;
+    end
     for (int i = 0; i < n_desc; i++) begin
       d      = desc_mem[i];
       op     = d[3:0];
@@ -447,6 +518,20 @@ module roraima_vpu_tb;
           in_first[in_base + b] = (b == 0);
           in_gap[in_base + b]   = (b == 0) ? gap : 0;
         end
+        // The first full row and the first new full split are the loop
+        // streams
+        stream = -1;
+        if (op == 1 && length == LOOP_ROW_LENGTH && loop_desc[0] < 0)
+          stream = 0;
+        if (op == 4 && length == LOOP_SPLIT_LENGTH && d[32] && loop_desc[1] < 0)
+          stream = 1;
+        if (stream >= 0) begin
+          loop_desc[stream]     = i;
+          loop_in_begin[stream] = in_base;
+          loop_in_end[stream]   = in_base + beats;
+          loop_out_end[stream]  = out_base + beats;
+        end
+
         in_base = in_base + beats;
       end
 
@@ -499,6 +584,18 @@ module roraima_vpu_tb;
     if (in_base != n_in || out_base != n_out || record != n_scal)
       fail($sformatf("case %s: descriptors give %0d/%0d/%0d beats in/out/records, files hold %0d/%0d/%0d",
                      case_name, in_base, out_base, record, n_in, n_out, n_scal));
+
+    // Loop streams and the share of rising groups
+    if (loop_mode) begin
+      for (int s = 0; s < 2; s++)
+        if (loop_desc[s] < 0)
+          fail($sformatf("case %s has no %s for the loop run", case_name, loop_stream_name(s)));
+      beats      = loop_in_end[1] - loop_in_begin[1];
+      loop_rises = split_rises(loop_in_begin[1], beats, LOOP_SPLIT_LENGTH);
+      if (4 * loop_rises < beats)
+        fail($sformatf("the loop %s raises the running maximum in %0d of %0d groups (%0.1f%%), below a quarter",
+                       loop_stream_name(1), loop_rises, beats, 100.0 * loop_rises / beats));
+    end
   endtask
 
   // =========================================================================
@@ -564,6 +661,9 @@ module roraima_vpu_tb;
             out_first_cycle[kind] = cycle;
           out_last_cycle[kind] = cycle;
           out_elements[kind]   = out_elements[kind] + out_elems[out_seen];
+          for (int s = 0; s < 2; s++)
+            if (out_seen == loop_out_end[s] - 1)
+              loop_out_last[s] = cycle;
           out_seen      = out_seen + 1;
           last_progress = cycle;
         end
@@ -595,6 +695,19 @@ module roraima_vpu_tb;
       fail($sformatf("in_ready high with no descriptor waiting for beats (%0d descriptors, %0d beats taken)",
                      desc_sent, in_sent));
 
+    // Once a loop stream has its first beat, both sides of data in stay
+    // high until its last
+    if (loop_mode && streams_on)
+      for (int s = 0; s < 2; s++)
+        if (in_sent > loop_in_begin[s] && in_sent < loop_in_end[s]) begin
+          if (in_valid !== 1'b1)
+            fail($sformatf("in_valid fell at group %0d of %0d of the loop %s", in_sent - loop_in_begin[s],
+                           loop_in_end[s] - loop_in_begin[s], loop_stream_name(s)));
+          if (in_ready !== 1'b1)
+            fail($sformatf("in_ready fell at group %0d of %0d of the loop %s", in_sent - loop_in_begin[s],
+                           loop_in_end[s] - loop_in_begin[s], loop_stream_name(s)));
+        end
+
     // Descriptors and data in
     if (streams_on) begin
       if (desc_valid && desc_ready === 1'b1) begin
@@ -613,6 +726,12 @@ module roraima_vpu_tb;
           in_first_cycle[kind] = cycle;
         in_last_cycle[kind] = cycle;
         in_elements[kind]   = in_elements[kind] + in_elems[in_sent];
+        for (int s = 0; s < 2; s++) begin
+          if (in_sent == loop_in_begin[s])
+            loop_in_first[s] = cycle;
+          if (in_sent == loop_in_end[s] - 1)
+            loop_in_last[s] = cycle;
+        end
         in_sent       = in_sent + 1;
         last_progress = cycle;
       end
@@ -641,6 +760,11 @@ module roraima_vpu_tb;
         out_first_cycle[k] = -1;
         out_last_cycle[k]  = -1;
         out_elements[k]    = 0;
+      end
+      for (int s = 0; s < 2; s++) begin
+        loop_in_first[s] = -1;
+        loop_in_last[s]  = -1;
+        loop_out_last[s] = -1;
       end
       in_pause_beat = -1;
       in_pause_left = 0;
@@ -979,6 +1103,8 @@ module roraima_vpu_tb;
     run_ops(LIST_POST);
     $display("phase %s: %0d descriptors, %0d beats in, %0d beats out, %0d records, %0d+%0d+%0d AHB-Lite operations, ended at %t",
              case_name, n_desc, n_in, n_out, n_scal, n_pre, n_mid, n_post, $realtime);
+    if (loop_mode)
+      report_loop();
   endtask
 
   // The sources go quiet before the next case is loaded, because they would
@@ -1045,6 +1171,25 @@ module roraima_vpu_tb;
       if (least < MIN_RATE)
         fail($sformatf("least stream rate %0.3f elements per cycle is below %0.1f", least, MIN_RATE));
     end
+  endtask
+
+  // Cycles count both end beats, so a stream without a stall spans as many
+  // input cycles as it has groups
+  task automatic report_loop();
+    int groups;
+    int span;
+    for (int s = 0; s < 2; s++) begin
+      if (loop_in_first[s] < 0 || loop_in_last[s] < 0 || loop_out_last[s] < 0)
+        fail($sformatf("the loop %s was not seen from its first input beat to its last output beat",
+                       loop_stream_name(s)));
+      groups = loop_in_end[s] - loop_in_begin[s];
+      span   = loop_in_last[s] - loop_in_first[s] + 1;
+      $display("loop %s: %0d groups fed, %0d cycles from the first to the last input beat, %0d to the last output beat, %0d input cycles missed",
+               loop_stream_name(s), groups, span, loop_out_last[s] - loop_in_first[s] + 1, span - groups);
+    end
+    groups = loop_in_end[1] - loop_in_begin[1];
+    $display("loop %s: %0d of %0d groups raise the running maximum (%0.1f%%), counted by the testbench from the scores",
+             loop_stream_name(1), loop_rises, groups, 100.0 * loop_rises / groups);
   endtask
 
   // =========================================================================
@@ -1236,6 +1381,8 @@ module roraima_vpu_tb;
     void'($value$plusargs("out_hold=%d", out_hold_cycles));
     void'($value$plusargs("out_hold_every=%d", out_hold_every));
     loop_mode = test_name == "loop";
+    case_prefix = test_name;
+    void'($value$plusargs("cases=%s", case_prefix));
     if (test_name == "loop" || test_name == "workload")
       if (in_stall_pct + desc_stall_pct + out_stall_pct + scal_stall_pct + out_hold_cycles != 0)
         fail("the loop and workload runs take no stalls");
@@ -1255,6 +1402,8 @@ module roraima_vpu_tb;
     $display("test %s, seed %0d, core period %0.3f ns, stalls in %0d%% desc %0d%% out %0d%% scal %0d%%, out hold %0d every %0d",
              test_name, seed, period_ns, in_stall_pct, desc_stall_pct, out_stall_pct, scal_stall_pct,
              out_hold_cycles, out_hold_every);
+    if (case_prefix != test_name)
+      $display("cases %s_0 onward, under the rules of run %s", case_prefix, test_name);
 
     // Power-on reset, held for the specified 64 fabric cycles
     repeat (64) fabric_step();
@@ -1274,7 +1423,7 @@ module roraima_vpu_tb;
     else if (test_name == "reset_fabric")
       run_reset_fabric();
     else
-      run_phases(test_name);
+      run_phases(case_prefix);
 
     if (test_name == "workload")
       report_rates(1'b1);
