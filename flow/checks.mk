@@ -48,7 +48,8 @@ checks:
 
 # Each case runs a check on a bad input. It passes only when the check fails
 # and its output holds the line that names the expected cause.
-BAD_NAMES := scan-shift-bad scan-enable-bad four-state-bad vt-share-bad utilization-bad port-skew-bad loop-report-bad
+BAD_NAMES := scan-shift-bad scan-enable-bad four-state-bad vt-share-bad utilization-bad port-skew-bad loop-report-bad \
+             loop-rises-bad loop-stall-bad loop-pause-bad
 
 RUN_scan-shift-bad      = python3 scripts/scan_shift.py $(CHECK_ODB) --edit $(CHECK_CASES)/scan_shift/swapped_link.tcl \
                               --out $(CHECK_DIR)/scan_shift_bad
@@ -75,6 +76,17 @@ CAUSE_port-skew-bad     = ^SKEW (slow|fast) data_in: no port register found
 RUN_loop-report-bad     = python3 scripts/loop_report.py $(CHECK_ODB) $(SPEF_OPTION) \
                               --sdc $(CHECK_CASES)/loop_report/setup_uncertainty.sdc --out $(CHECK_DIR)/loop_report_bad
 CAUSE_loop-report-bad   = ^LOOP slow setup: .* [1-9][0-9]* not positive
+
+# The loop run of the testbench on cases that it must refuse. These need
+# only the sources.
+RUN_loop-rises-bad      = bash scripts/bench.sh +test=loop +cases=loop_fail_rises
+CAUSE_loop-rises-bad    = ^BENCH FAIL the loop SOFTMAX split of 2048 scores raises the running maximum in [0-9]+ of 256 groups .* below a quarter
+
+RUN_loop-stall-bad      = bash scripts/bench.sh +test=loop +cases=loop_fail_stall
+CAUSE_loop-stall-bad    = ^BENCH FAIL in_ready fell at group [0-9]+ of 512 of the loop RMSNORM row
+
+RUN_loop-pause-bad      = bash scripts/bench.sh +test=loop +cases=loop_fail_pause
+CAUSE_loop-pause-bad    = ^BENCH FAIL in_valid fell at group 100 of 256 of the loop SOFTMAX split
 
 define expect_failure
 echo "==== $(1)"; \

@@ -15,8 +15,9 @@ sys.path.insert(0, str(ROOT))
 
 from model import descriptor                                      # noqa: E402
 from model.bf16 import bf16_from_float as bf16, bf16_to_float     # noqa: E402
+from model.bf16 import score_convert                              # noqa: E402
 from model.vpu import (ADDR_BADCOUNT, ADDR_EPSILON, ADDR_FLAGS, ADDR_ID,  # noqa: E402
-                       ADDR_STATUS, RECIP, RESCALE, Vpu, pack_beat)
+                       ADDR_STATUS, RECIP, Vpu, pack_beat)
 
 CASES = ROOT / "tests" / "cases"
 CASE_FOLDER = re.compile(r"[a-z_]+_[0-9]+")
@@ -197,8 +198,17 @@ def score_split(rng, length, rise_fraction=0.25, start=None, spread=6.0):
     return scores
 
 
-def rescale_count(records):
-    return sum(1 for r in records if r >> 28 == RESCALE)
+# Groups of a new split whose integer part exceeds the running maximum
+def split_rises(scores):
+    integers = [score_convert(score)[1] for score in scores]
+    rises = 0
+    maximum = max(integers[:8])
+    for start in range(8, len(integers), 8):
+        group_max = max(integers[start:start + 8])
+        if group_max > maximum:
+            rises += 1
+            maximum = group_max
+    return rises
 
 
 # ---------------------------------------------------------------------------
@@ -782,7 +792,8 @@ def run_loop():
     case = Case("loop_0", Vpu())
     load_gain(case, gains(rng, 4096))
     rmsnorm(case, activations(rng, 4096))
-    case.add(descriptor.softmax(2048, 0, True), beats_of(score_split(rng, 2048, rise_fraction=0.3)))
+    split = score_split(rng, 2048, rise_fraction=0.3)
+    case.add(descriptor.softmax(2048, 0, True), beats_of(split))
     case.add(descriptor.softmax_final(0, 1))
 
     # Heads on a held slot take a beat every cycle under AHB-Lite table reads
@@ -804,11 +815,46 @@ def run_loop():
     for entry in (22, 23, 24):
         word = descriptor.softmax(128, entry, True) | (5 << 20)
         case.add(word, beats_of(score_split(rng, 128)))
-    result = case.run()
-    rises = rescale_count(result.records)
-    if rises < 2048 // 8 // 4:
-        raise SystemExit(f"loop_0: only {rises} of 256 groups raise the maximum")
+    rises = split_rises(split)
+    if 4 * rises < 256:
+        raise SystemExit(f"loop_0: only {rises} of 256 groups of the split raise the maximum")
+    print(f"loop_0: {rises} of 256 groups of the split raise the maximum")
     save_run([case])
+
+
+# Cases that the loop run must refuse. The first split raises the maximum in
+# a fifth of its groups. In the second case pass 2 of a 128-element row
+# starts while the full row behind it streams in, and one word of the full
+# row waits a cycle for the row store macro that pass 2 reads. The third
+# holds in_valid low for three cycles inside the split.
+def run_loop_failures():
+    rng = random.Random(1212)
+    few = Case("loop_fail_rises_0", Vpu())
+    load_gain(few, gains(rng, 4096))
+    rmsnorm(few, activations(rng, 4096))
+    split = score_split(rng, 2048, rise_fraction=0.2)
+    few.add(descriptor.softmax(2048, 0, True), beats_of(split))
+    few.add(descriptor.softmax_final(0, 1))
+    if 4 * split_rises(split) >= 256:
+        raise SystemExit("loop_fail_rises_0: the split raises the maximum in a quarter of its groups")
+    save_run([few])
+
+    held = Case("loop_fail_stall_0", Vpu())
+    load_gain(held, gains(rng, 4096))
+    rmsnorm(held, activations(rng, 128))
+    rmsnorm(held, activations(rng, 4096))
+    held.add(descriptor.softmax(2048, 0, True), beats_of(score_split(rng, 2048, rise_fraction=0.3)))
+    held.add(descriptor.softmax_final(0, 1))
+    save_run([held])
+
+    paused = Case("loop_fail_pause_0", Vpu())
+    load_gain(paused, gains(rng, 4096))
+    rmsnorm(paused, activations(rng, 4096))
+    paused.add(descriptor.softmax(2048, 0, True), beats_of(score_split(rng, 2048, rise_fraction=0.3)))
+    paused.add(descriptor.softmax_final(0, 1))
+    paused.run()
+    paused.mid.append(operation(PAUSE_IN, paused.in_beats_before(2) + 100, 3))
+    save_run([paused])
 
 
 def run_workload():
@@ -839,7 +885,7 @@ def run_workload():
 
 
 RUNS = [run_rmsnorm, run_rope, run_softmax, run_bad_desc, run_out_stall, run_stalls,
-        run_concurrent, run_reset_core, run_reset_fabric, run_loop, run_workload]
+        run_concurrent, run_reset_core, run_reset_fabric, run_loop, run_loop_failures, run_workload]
 
 
 def main():
