@@ -128,6 +128,7 @@ below.
 Plusarg                Use
 ====================== ===========================================================================
 ``+test=NAME``         run, and the first case ``NAME_0``
+``+cases=NAME``        cases ``NAME_0`` onward under the rules of the run, except for the reset runs
 ``+seed=N``            seed of the stall generators, 1 by default
 ``+period_ns=P``       core clock period in ns
 ``+in_stall=P``        percent of cycles in which data in holds back its next beat
@@ -207,10 +208,11 @@ Run Content                                                                Findi
 9   core resets in mid-traffic (section 2.1)                               DR-6
 10  fabric resets in mid-traffic (section 2.2)                             DR-6, DR-7,
                                                                            R2-6
-11  a 4,096-element row and a 2,048-score split in which 30% of the        DR-3
-    groups raise the maximum, 64 ROPE heads on a held slot under
-    AHB-Lite table reads, and five new 128-score splits with a
-    ROPE_ADVANCE after the second, all fed without a stall (section 2.3)
+11  a 4,096-element row and a 2,048-score split in which 76 of 256         DR-3
+    groups raise the maximum, each fed a group in every cycle, 64 ROPE
+    heads on a held slot under AHB-Lite table reads, and five new
+    128-score splits with a ROPE_ADVANCE after the second, all fed
+    without a stall (section 2.3)
 12  the sustained workload of section 3                                    DR-1, DR-4,
                                                                            R2-1
 === ====================================================================== ===============
@@ -270,6 +272,76 @@ second one back. The testbench applies this rule in two cases.
 The splits behind the advance carry its slot in bits 23:20, which SOFTMAX does
 not use, so they must not wait for it. RMSNORM rows are left out, because the
 ring and the row queue can hold them back.
+
+The first 4,096-element RMSNORM row and the first new 2,048-score SOFTMAX
+split of a loop case are its two loop streams. In ``loop_0`` the row follows
+the LOAD_GAIN of its gains, and the split follows the row. From the cycle after
+the first beat of a stream is taken to the cycle in which its last beat is
+taken, ``in_valid`` and ``in_ready`` must both be high, so a new group enters
+in every cycle. The run fails in the first cycle in which either is low.
+``out_ready`` and ``scal_ready`` are high throughout, and every output beat and
+record is compared with the model as in every run.
+
+The rising groups of the split are counted by the testbench from the scores
+in ``in.hex``. A group rises when the largest integer part of its scores
+(vector unit specification, section 2.2) exceeds the running maximum that the
+groups before it left. The first group sets the maximum and is counted among
+the groups but never as a rise. A case whose split rises in fewer than a
+quarter of its groups is refused when it is loaded. The generator counts the
+rises of ``loop_0`` in the same way, from the scores that it writes, and
+refuses to write the case below a quarter.
+
+At the end of the phase the testbench prints one line for each stream and one
+for the rises, as below.
+
+.. code-block:: text
+
+   loop RMSNORM row of 4096 elements: 512 groups fed, 512 cycles from the first to the last input beat, 1074 to the last output beat, 0 input cycles missed
+   loop SOFTMAX split of 2048 scores: 256 groups fed, 256 cycles from the first to the last input beat, 264 to the last output beat, 0 input cycles missed
+   loop SOFTMAX split of 2048 scores: 76 of 256 groups raise the running maximum (29.7%), counted by the testbench from the scores
+
+Both end beats are counted in each span, which is measured from the cycle in
+which the first input beat is taken. A stream without a stall therefore spans
+as many input cycles as it has groups. The figures of the loop run in the bench
+check of ``signoff run signoff/roraima_vpu.toml --only bench`` at commit
+d76985c are given below. The generator counted the same 76 rises.
+
+=========================== ====== ============ ============== ======== ============
+Stream                      Groups Input span   First input to Missed   Rising
+                                   (cycles)     last output    cycles   groups
+                                                (cycles)
+=========================== ====== ============ ============== ======== ============
+RMSNORM row, 4,096 elements 512    512          1,074          0        \-
+SOFTMAX split, 2,048 scores 256    256          264            0        76 (29.7%)
+=========================== ====== ============ ============== ======== ============
+
+The row's span to its last output holds pass 1, the scale and pass 2. The
+same source in Icarus printed the same three lines at that commit.
+
+Three cases that the loop run must refuse are written by the generator. Each
+runs as ``+test=loop +cases=NAME`` through ``scripts/bench.sh``, and its make
+target passes only when the run fails with the message given below. The
+targets are part of ``make checks-bad``, and each failed as expected at commit
+d76985c with the message shown.
+
+====================== ================ ==================================================== ==================================
+Case                   Make target      Content                                              Message
+====================== ================ ==================================================== ==================================
+``loop_fail_rises_0``  loop-rises-bad   a split that rises in 51 of its 256 groups (19.9%)   ``the loop SOFTMAX split of 2048
+                                                                                             scores raises the running maximum
+                                                                                             in 51 of 256 groups (19.9%),
+                                                                                             below a quarter``
+``loop_fail_stall_0``  loop-stall-bad   a 128-element row ahead of the full row, whose       ``in_ready fell at group 43 of 512
+                                        pass 2 starts while the full row streams in. One     of the loop RMSNORM row of 4096
+                                        word of the full row then waits a cycle for the      elements``
+                                        row store macro that pass 2 reads.
+``loop_fail_pause_0``  loop-pause-bad   ``in_valid`` held low for three cycles before group  ``in_valid fell at group 100 of 256
+                                        100 of the split (``mid.hex`` kind 14)               of the loop SOFTMAX split of 2048
+                                                                                             scores``
+====================== ================ ==================================================== ==================================
+
+The second case shows why the loop row follows LOAD_GAIN alone, because a row
+directly ahead of it can hold back one of its words.
 
 3 Throughput figure
 ===================
