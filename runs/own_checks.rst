@@ -111,9 +111,9 @@ The farthest data in register is ``u_in_stage.open_beats[9]_reg``, at
 ===============
 
 ``make checks-bad`` runs each check once on a bad input and passes only when
-the check fails and prints the line that names the expected cause. The cases
-were run on the placed database of run P5 in 10 minutes, and every one
-failed as expected. The
+the check fails and prints the line that names the expected cause. The first
+seven cases were run on the placed database of run P5 in 10 minutes, and every
+one failed as expected. The
 inputs and the lines that the checks printed are listed below.
 
 =============== ============================================= =====================================================
@@ -131,11 +131,22 @@ port-skew-bad   ``detached_data_in.tcl``, in\_ ports cut from ``data_in: no port
                 their nets
 loop-report-bad ``setup_uncertainty.sdc``, 600 ps of setup    ``worst slack -538.6 ps, 115 not positive`` at SS
                 uncertainty on core_clk
+loop-rises-bad  ``loop_fail_rises_0``, 51 of 256 groups raise ``raises the running maximum in 51 of 256 groups
+                the maximum                                   (19.9%), below a quarter``
+loop-stall-bad  ``loop_fail_stall_0``, a 128-element row      ``in_ready fell at group 43 of 512 of the loop
+                ahead of the full row                         RMSNORM row of 4096 elements``
+loop-pause-bad  ``loop_fail_pause_0``, in_valid low for three ``in_valid fell at group 100 of 256 of the loop
+                cycles inside the split                       SOFTMAX split of 2048 scores``
 =============== ============================================= =====================================================
 
 A swapped link between two chains is found by the trace, before the
 simulation starts. The tied scan enable leaves every chain whole, so only the
 simulation shows it.
+
+The three loop targets run the testbench's loop run on cases of their own
+and need only the sources. They were run at commit d76985c, and each failed
+as expected. The cases are described in the Roraima-VPU test plan, section
+2.3.
 
 4 Changes while bringing them up
 ================================
