@@ -9,20 +9,18 @@ BACKEND_TCL  := flow/settings_backend.tcl $(FLOW_COMMON)
 # Stages
 # ---------------------------------------------------------------------------
 
-INPUTS_7_cts          = flow/cts.tcl $(BACKEND_TCL)
+INPUTS_7_cts          = flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl $(BACKEND_TCL)
 INPUTS_8_global_route = flow/global_route.tcl $(BACKEND_TCL)
 INPUTS_9_detail_route = flow/detail_route.tcl $(BACKEND_TCL)
-INPUTS_10_eco_route   = flow/eco_route.tcl flow/eco_common.tcl $(BACKEND_TCL)
-INPUTS_10_eco         = flow/eco.tcl flow/eco_common.tcl $(BACKEND_TCL)
+INPUTS_10_eco         = flow/eco.tcl $(BACKEND_TCL)
 INPUTS_final          = flow/final.tcl $(BACKEND_TCL)
 INPUTS_view_abstract  = flow/view_abstract.tcl $(BACKEND_TCL)
 INPUTS_view_liberty   = flow/view_liberty.tcl $(BACKEND_TCL)
 
-.PHONY: cts global_route detail_route eco_route eco final
+.PHONY: cts global_route detail_route eco final
 cts:          $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
-eco_route:    $(BUILD_DIR)/10_eco_route.odb
 eco:          $(BUILD_DIR)/10_eco.odb
 final:        $(BUILD_DIR)/final.gds
 
@@ -36,11 +34,7 @@ $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_cts.odb $(STAMP_DIR)/8_global_ro
 $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAMP_DIR)/9_detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/9_detail_route.log
 
-# 10_eco_route.spef comes with it, for the threshold-voltage round
-$(BUILD_DIR)/10_eco_route.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco_route.sha
-	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/10_eco_route.log
-
-$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco_route.odb $(STAMP_DIR)/10_eco.sha
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/10_eco.log
 
 # final.odb, final.def, final.v, final.spef and the IR report come with it

@@ -2,9 +2,12 @@
 # cts.tcl    Clock trees, SRAM clocks and timing repair
 # ---------------------------------------------------------------------------
 
+set with_typical 1
 source flow/load.tcl
 source flow/settings_backend.tcl
-read_checkpoint 6_detail_place
+source flow/scan.tcl
+source flow/scan_reorder.tcl
+read_checkpoint 6_detail_place $shift_hold_exceptions
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
@@ -84,6 +87,45 @@ detailed_placement
 # gated lanes about 50 ps ahead of the free registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# ---------------------------------------------------------------------------
+# Leaf drivers among their registers
+# ---------------------------------------------------------------------------
+
+# The builder leaves some leaf drivers tens of microns from their
+# registers, most of them in the gated trees, and the long output wire
+# slows the clock edge at every register of the leaf. Each such driver
+# moves to the middle of its loads, which keeps the number of stages, and
+# its input wire grows instead.
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$load getMaster] getName]]} { incr registers }
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$registers} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {double(abs([$box xMin] + [$box getDX] / 2 - $x) + abs([$box yMin] + [$box getDY] / 2 - $y)) / $dbu}]
+    if {$distance <= $clock_leaf_move_um} continue
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    set farthest [expr {max($farthest, $distance)}]
+    incr moved
+}
+puts "leaf drivers moved to their registers: $moved, the farthest by [format %.1f $farthest] um"
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -215,6 +257,12 @@ dict for {name pins} $late {
     incr index
 }
 
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+
+puts "scan chains reordered: [reorder_scan_chains]"
+
 global_connect
 detailed_placement
 write_checkpoint 7_cts_tree
@@ -225,12 +273,44 @@ write_checkpoint 7_cts_tree
 
 # Port delays now count from the mean register arrival
 set ::clock_tree_built 1
-read_constraints
+read_constraints $shift_hold_exceptions
 set_propagated_clock [all_clocks]
 check_constraints
 estimate_parasitics -placement
 report_stage 7_cts_before_repair
 report_clock_arrivals 7_cts_before_repair
+
+# ---------------------------------------------------------------------------
+# Clock slew at the typical corner
+# ---------------------------------------------------------------------------
+
+# A leaf whose registers see more than the target gets the next larger
+# driver
+puts "worst register clock slew at $clock_slew_corner before sizing: [worst_clock_pin_slew $clock_slew_corner]"
+set resized 0
+dict for {net pins} [register_clock_pins] {
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, [clock_pin_slew $pin $clock_slew_corner])}] }
+    if {$worst <= $clock_slew_target_ps} continue
+    set driver ""
+    foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+        puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, driver [[$driver getMaster] getName] not resized"
+        continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+    incr resized
+}
+if {$resized} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "leaf drivers resized for clock slew: $resized"
+puts "worst register clock slew at $clock_slew_corner: [worst_clock_pin_slew $clock_slew_corner]"
 
 # ---------------------------------------------------------------------------
 # Timing repair at both corners
@@ -239,10 +319,11 @@ report_clock_arrivals 7_cts_before_repair
 repair_timing -setup -setup_margin $setup_margin_ps
 
 # Hold is repaired with scan_en free, so that the shift paths from QN to SI
-# get their buffers too. The functional case is set again afterwards.
-# SLVT is left to setup repair, since its share is capped. The delay cells
-# are freed for hold alone, where one replaces several buffers.
-unset_case_analysis [get_ports $scan_enable_port]
+# get their buffers too, and those from the scan inputs. The functional
+# case is set again afterwards. SLVT is left to setup repair, since its
+# share is capped. The delay cells are freed for hold alone, where one
+# replaces several buffers.
+free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
@@ -262,6 +343,7 @@ check_placement -verbose
 check_supply_pins
 report_stage 7_cts
 report_clock_arrivals 7_cts
+puts "worst register clock slew at $clock_slew_corner after repair: [worst_clock_pin_slew $clock_slew_corner]"
 
 utl::redirectFileBegin $build_dir/reports/7_cts_clock.rpt
 foreach corner [dict keys $lib_corners] {

@@ -48,13 +48,7 @@ check_supply_pins
 # Reports
 # ---------------------------------------------------------------------------
 
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} { error "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
+check_routed
 report_design_area
 write_checkpoint 9_detail_route
 

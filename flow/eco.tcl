@@ -1,30 +1,39 @@
 # ---------------------------------------------------------------------------
-# eco.tcl    Threshold-voltage ECO after the structural round
+# eco.tcl    Threshold-voltage ECO on the routed block
 # ---------------------------------------------------------------------------
 
+set with_typical 1
 source flow/load.tcl
 source flow/settings_backend.tcl
-source flow/eco_common.tcl
 set ::clock_tree_built 1
-read_db $build_dir/10_eco_route.odb
-read_eco_constraints
+read_db $build_dir/9_detail_route.odb
+read_constraints $shift_hold_exceptions
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
+proc worst_slacks {} {
+    set found {}
+    foreach corner [dict keys $::lib_corners] {
+        dict set found $corner setup [sta::worst_slack -max -scene $corner]
+        dict set found $corner hold  [sta::worst_slack -min -scene $corner]
+    }
+    return $found
+}
+
 # ---------------------------------------------------------------------------
 # Extracted parasitics
 # ---------------------------------------------------------------------------
 
-# The SPEF comes from the structural ECO (eco_route.tcl), which extracted
-# it after writing its database. Extraction in this session would drop the
-# router's patches.
+# The SPEF comes from the routing stage, which extracted it after writing
+# its database. Extraction in this session would drop the router's patches.
 foreach corner [dict keys $lib_corners] {
-    read_spef -corner $corner $build_dir/10_eco_route.spef
+    read_spef -corner $corner $build_dir/9_detail_route.spef
 }
 report_stage 10_eco_before_repair
+puts "worst register clock slew at $clock_slew_corner before the ECO: [worst_clock_pin_slew $clock_slew_corner]"
 
 # Hold is judged with scan_en free, so that the shift paths count too
 free_scan_enable
@@ -150,8 +159,9 @@ proc repair_by_vt {kind margin other_margin moves} {
 # down, so the clock leaf is tried: the launch leaf's driver one Vt
 # slower, or the capture leaf's one Vt faster. A leaf serves many
 # registers, so a swap is kept only if no corner's worst setup slack falls
-# below both its old value and the margin, and the total hold deficit
-# under the margin shrinks.
+# below both its old value and the margin, the total hold deficit under
+# the margin shrinks, and the leaf's registers stay under the clock slew
+# limit at the typical corner.
 proc clock_driver {instance} {
     # A port's pin belongs to the top level, which has no clock pin
     if {[catch {sta::sta_to_db_inst $instance} inst] || $inst eq "NULL"} { return "" }
@@ -180,6 +190,15 @@ proc hold_misses {margin} {
                             [[get_property $path endpoint] instance] $slack]
     }
     return [list $total [lsort -real -index 2 $misses]]
+}
+
+proc leaf_slew_kept {driver} {
+    set net [sta::find_net [[[$driver findITerm Y] getNet] getName]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [clock_pin_slew $pin $::clock_slew_corner])}]
+    }
+    return [expr {$worst <= $::clock_slew_limit_ps}]
 }
 
 proc setup_kept {before margin} {
@@ -221,7 +240,7 @@ proc repair_hold_by_clock {margin setup_margin} {
                 if {$twin eq ""} continue
                 swap_cell $driver $twin
                 set now [lindex [hold_misses $margin] 0]
-                if {$now < $deficit && [setup_kept $before $setup_margin]} {
+                if {$now < $deficit && [setup_kept $before $setup_margin] && [leaf_slew_kept $driver]} {
                     dict set refused $name 1
                     lappend swaps [list hold-clock-$side $name $master $twin]
                     puts "hold by clock: $name $master -> $twin ($side), deficit [format %.2f $deficit] -> [format %.2f $now] ps"
@@ -280,7 +299,11 @@ if {$vt_swapped} {
     global_connect
 }
 
-puts "worst register clock slew at SS: [worst_clock_pin_slew]"
+set slew [worst_clock_pin_slew $clock_slew_corner]
+puts "worst register clock slew at $clock_slew_corner after the ECO: $slew"
+if {[lindex $slew 0] > $clock_slew_limit_ps} {
+    puts "WARNING: register clock slew at $clock_slew_corner stays at [lindex $slew 0] ps at [lindex $slew 1]"
+}
 if {$needed} {
     free_scan_enable
     puts "after the ECO: [worst_slacks]"

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/settings_backend.tcl
 set ::clock_tree_built 1
-read_checkpoint 7_cts
+read_checkpoint 7_cts $shift_hold_exceptions
 set_propagated_clock [all_clocks]
 set_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -39,9 +39,8 @@ puts "$reserved_layer bands kept: $bands"
 # ---------------------------------------------------------------------------
 
 # The functional constraints hold scan_en at 0, so the electrical repair of
-# placement left it as one net to all 13,969 scan pins. It is buffered here
-# with the case lifted, in LVT, ahead of routing.
-set scan_pins [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
+# placement left its port buffer driving every scan enable pin. The net is
+# buffered here with the case lifted, in LVT, ahead of routing.
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
@@ -51,8 +50,6 @@ set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_connect
-set scan_net [[$block findBTerm $scan_enable_port] getNet]
-puts "$scan_enable_port: $scan_pins pins on the port net before repair, [llength [$scan_net getITerms]] after"
 
 # ---------------------------------------------------------------------------
 # Global route

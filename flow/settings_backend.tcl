@@ -19,13 +19,19 @@ set clock_gate_rtl      ICGx1_ASAP7_75t_L
 set clock_gate_cell     ICGx3_ASAP7_75t_L
 set macro_clock_pin     clk
 
+# A leaf driver farther than this from the middle of its registers is
+# moved there, because its long output wire slows their clock edge
+set clock_leaf_move_um  8.0
+
 # Useful skew on the registers behind in_valid
 set late_clock_registers {u_in_stage.open_beats* u_in_stage.in_ready_reg}
 set late_clock_buffer    BUFx2_ASAP7_75t_L
 set late_clock_stages    2
 
-# Hold repair
-set hold_margin_ps      5
+# Hold repair. Detailed routing moved the hold slack of repaired register
+# paths by up to 7.7 ps against the global route (99% of endpoints under
+# 20 ps moved less than 3.7 ps), so both repairs keep 10 ps.
+set hold_margin_ps      10
 set scan_enable_clocks  {core_clk fabric_clk}
 set hold_delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_buffer_share 40
@@ -148,3 +154,55 @@ proc free_scan_enable {} {
     set ::scan_enable_delayed 1
 }
 
+
+# ---------------------------------------------------------------------------
+# Clock slew at one corner
+# ---------------------------------------------------------------------------
+
+# The typical corner carries the clock slew limit of 60 ps. The tree stage
+# holds its estimate below a target with room for routing, and the ECO
+# keeps every swap under the limit itself. On the block of run F12 the
+# routed slew at a register clock pin exceeded the tree stage's estimate
+# by 13.1 ps at most (3.6 ps at the 99th percentile), hence 46 ps.
+set clock_slew_limit_ps     60.0
+set clock_slew_target_ps    46.0
+set clock_slew_corner       typical
+
+proc clock_pin_slew {pin corner} {
+    set scenes [sta::find_scenes $corner]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+            if {![string is double -strict $slew]} { error "no $corner slew at [get_full_name $pin]: '$slew'" }
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+# Register clock pins by the net that clocks them, SRAMs left out
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} continue
+        dict lappend pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    return $pins
+}
+
+# Worst register clock-pin slew at a corner, with its pin
+proc worst_clock_pin_slew {corner} {
+    set worst 0.0
+    set where ""
+    dict for {net pins} [register_clock_pins] {
+        foreach pin $pins {
+            set slew [clock_pin_slew $pin $corner]
+            if {$slew > $worst} {
+                set worst $slew
+                set where [get_full_name $pin]
+            }
+        }
+    }
+    return [list [format %.1f $worst] $where]
+}
