@@ -63,13 +63,16 @@ foreach bterm [$block getBTerms] {
     # The buffer's name gets a number appended, so it is found from the port
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] != 1} { error "port [$bterm getName] meets [llength $iterms] pins after its buffer" }
-    set buffer [[lindex $iterms 0] getInst]
-    $buffer setDoNotTouch 1
-    [$bterm getNet] setDoNotTouch 1
-    lappend buffered [$bterm getName]
+    lappend buffered [[lindex $iterms 0] getInst]
 }
 puts "input port buffers: [llength $buffered]"
+
+# Supplies first, since global_connect passes over cells marked do not touch
 global_connect
+foreach buffer $buffered {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+}
 
 # ---------------------------------------------------------------------------
 # Electrical repair
