@@ -17,7 +17,7 @@ GROUP_ORDER = (("max", "data"), ("sum", "data"), ("max", "scan"), ("sum", "scan"
 
 
 def signed(value):
-    return f"{value:+.1f}"
+    return f"{value:+,.1f}"
 
 
 def table(header, rows):
@@ -79,7 +79,7 @@ def stage_rows(path):
         delay = (stage["wire"] or 0.0) + (stage["gate"] or 0.0)
         pins = stage["from"] if stage["to"] == "-" else f"{stage['from']} to {stage['to']}"
         rows.append([str(index), f"``{stage['instance']}``", stage["cell"], stage["vt"], pins,
-                     f"{delay:.1f}", f"{stage['arrival']:.1f}"])
+                     f"{delay:.1f}", f"{stage['arrival']:,.1f}"])
     return rows
 
 
@@ -153,7 +153,7 @@ def build(listings, run, folder):
     rows = []
     for group in order:
         counts = sorted({len(paths) for paths in groups[group].values()})
-        row = [group_label(*group), "/".join(str(count) for count in counts)]
+        row = [group_label(*group), "/".join(f"{count:,}" for count in counts)]
         for corner, _ in CORNERS:
             for check in CHECKS:
                 paths = groups[group].get((corner, check))
@@ -195,7 +195,7 @@ def build(listings, run, folder):
                 for stage in path["stages"]:
                     instances[stage["instance"]] = stage["vt"]
         counts = [sum(1 for vt in instances.values() if vt == threshold) for threshold in THRESHOLDS]
-        rows.append([loop_label(loop), str(len(instances))] + [str(count) for count in counts])
+        rows.append([loop_label(loop), f"{len(instances):,}"] + [f"{count:,}" for count in counts])
     lines += table(["Loop", "Cells"] + list(THRESHOLDS), rows) + [""]
 
     # Worst paths cell by cell
@@ -227,7 +227,7 @@ def build(listings, run, folder):
             lines += wrap(
                 f"The worst {check} path of the {loop_label(loop)} loop runs from ``{start}`` to ``{end}`` "
                 f"through {plural(len(gates), 'gate')} ({threshold_mix(gates)}). The data arrives at "
-                f"{arrival:.1f} ps against a required time of {required:.1f} ps, which leaves "
+                f"{arrival:,.1f} ps against a required time of {required:,.1f} ps, which leaves "
                 f"{signed(path['slack'])} ps at {label}. Its stages are listed below.") + [""]
             lines += table(["Stage", "Instance", "Cell", "Vt", "Pins", "Delay (ps)", "Arrival (ps)"],
                            stage_rows(path)) + [""]
