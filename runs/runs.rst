@@ -53,6 +53,7 @@ E12R  5b7e01d      ECO route      -28.9      -131.5     +12.9/-1.0 \-        0  
 E12   fb3549f      ECO            +8.4       0          +12.9/+1.5 \-        \-      99,337    24,977       section 9
 F12   fb3549f      final          +8.4       0          +12.9/+1.5 \-        \-      99,337    24,977       section 9
 SO2   fb3549f      sign-off       +8.4       0          +1.5       \-        pass    99,337    \-           section 9, SIGNOFF PASS
+IW1   fb3549f      IR map         \-         \-         \-         \-        \-      99,337    \-           section 10
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -486,3 +487,65 @@ that fails without its row is not counted open. During run SO2 the failing
 the failure before writing it, so an older status file of a step could
 have stood in its place. The status files are now removed before the steps
 start, and a failing step writes its own (the run above used that recipe).
+
+10 IR map at the workload's activity
+====================================
+
+Run IW1 is ``make ir-workload`` with IR_ODB and IR_POWER naming the routed
+database of run F12 and the power file of sign-off run SO2
+(power/instances.tsv, one row for each instance, 61.9 mW at TT in all).
+flow/ir_workload.tcl solves both rails at the SS supply of 0.63 V, fed over
+the M9 pins, with the final stage's M8 and M9 resistances. The SRAMs take
+the specification's full-rate figures (3 mW for each 256x128 macro, 2 mW for
+the others, 25.0 mW in all) in place of the file's rows, which come from the
+kit's abstract SRAM Liberty and give every macro 2.82 mW whatever its size.
+The logic takes the file's 36.5 mW unchanged, although it was computed at TT
+and 0.7 V.
+
+The first try read the Liberty of both corners as the other stages do, and
+gave 21.1% on VDD although the solver reported the file's 61.5 mW. A run
+that set only the SRAM figures, as the final stage does, gave 20.8% at a
+reported 5.69 W. The grid analysis adds OpenSTA's own power of every cell
+that has Liberty to the power that ``set_pdnsim_inst_power`` gives it, and
+reports only the latter. Without the SDC's clocks OpenSTA put 5.69 W on the
+block, and that power set the drop in both runs. The script now reads no
+Liberty, as the sign-off's ir check does, so the file's figures alone reach
+the grid. The final stage's own analysis reads the Liberty and the SDC, so
+its SRAMs carried their Liberty power on top of the specification's figures.
+That analysis was not repeated.
+
+Run IW1 reported::
+
+   Total power: 61.48 mW
+   VDD       3.76 mV   0.597 %
+   VSS       3.37 mV   0.535 %
+
+The worst VDD drop is at the clock buffers in the channel west of
+``u_rowbuf0`` near (7.7, 134.7) um, and the worst VSS drop is in the channel
+between two SRAMs near (150.0, 136.6) um. The map is runs/roraima_vpu_ir.png.
+The analyses compare as follows.
+
+========================== ================ ================ ================ ================
+Figure                     F12, final stage IW1, first try   IW1              SO2, ir check
+========================== ================ ================ ================ ================
+Activity                   OpenSTA default  workload and     workload         workload
+                                            OpenSTA default
+Power at the grid (mW)     223              about 5,750      61.5             86.9
+Supply (V)                 0.63             0.63             0.63             0.70
+M8 and M9 (ohm per square) 0.336, 0.356     0.336, 0.356     0.336, 0.356     0.401, 0.401
+Worst drop VDD             13.00 mV, 2.06%  133.0 mV, 21.1%  3.76 mV, 0.60%   3.65 mV, 0.52%
+Worst drop VSS             12.90 mV, 2.05%  132.0 mV, 21.0%  3.37 mV, 0.53%   3.34 mV, 0.48%
+========================== ================ ================ ================ ================
+
+The run took about 7 minutes at 4 threads with a peak of 4.1 GB. ``make
+ir-workload-bad`` ran the script once without a power file and once with a
+file that lacks the 115 rows of the accumulator, and each run stopped with
+its cause, for example::
+
+   IR WORKLOAD ERROR: 115 instances of the database have no row, first u_accumulator.max_raised_reg, ...
+
+Not checked: the logic power was not recomputed at SS, where the dynamic
+part at 0.63 V would be lower and the leakage at 100 C higher. The SRAM
+figures are the specification's, not a model's. The M8 and M9 values are
+the flow's, not the kit's. Current density was not judged, and no dynamic
+drop was analysed.

@@ -58,6 +58,8 @@ a run of that check on a bad input that must fail.
 | `make place` | synthesis to detailed placement in build/roraima_vpu |
 | `make final views` | clock tree, routing, ECO stage, GDS, LEF and Liberty views |
 | `make signoff` | the whole flow from RTL to GDS, then side by side the views, the IR report, `signoff run` and the project's own checks with their failure cases; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv |
+| `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run`, in build/roraima_vpu/ir_workload |
+| `make units` | the table of cells, flops and area by unit in the specification, from a synthesis that keeps the top's unit instances |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
@@ -97,15 +99,16 @@ own:ir in signoff/pending.
 | Port register clock offset | listed where late on purpose | data_in registers up to 35.8 ps from the mean at SS, listed under `[[timing.offset]]` | own check, F12 |
 | Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | own check, F12 |
 | Power, workload run | reported | 86.9 mW at TT | SO2 |
-| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS at the workload's activity; the flow's own estimate at SS with default activity gives 2.06% and 2.05% | SO2, F12 |
-| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty (each in a session of its own), netlist, SPEF, SDC, IR map | F12, SO2 |
+| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS at the workload's activity (TT, 0.7 V); the flow's map at SS and 0.63 V with the same activity gives 0.60% and 0.53%, and with OpenSTA's default activity 2.06% and 2.05% | SO2, IW1, F12 |
+| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty (each in a session of its own), netlist, SPEF, SDC, IR map | F12, SO2, IW1 |
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
 The routed block of run F12, drawn by the final stage without the supply
-grid. The IR map of the flow's own analysis (runs/roraima_vpu_ir.png, VDD
-left and VSS right, 2 um bins on a scale from 0 to the 2% limit, white
-over it) is drawn by scripts/ir_map.py.
+grid. The IR map for integration (runs/roraima_vpu_ir.png) is that of run
+IW1, the workload's power of sign-off run SO2 on the database of run F12 at
+SS and 0.63 V. It shows VDD left and VSS right in 2 um bins, on a scale from
+0 to the 2% limit with white over it, and is drawn by scripts/ir_map.py.
 
 ## 5 Status
 
