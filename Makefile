@@ -153,17 +153,25 @@ ci:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/ir.mk
+include flow/units.mk
+include flow/handoff.mk
 
-# The whole flow to GDS, then the views, the IR report, the sign-off command
-# in every mode, corner and group, and the project's own checks. The steps
-# after the final stage read only its files, so they run side by side, each
-# with its own log. Every step runs, so that one failure does not hide the
-# others. SIGNOFF OPEN passes, because its misses are listed in
-# signoff/pending. In the same way a failing own step whose row own:STEP
-# stands in signoff/pending is counted as open, not passed, and the run ends
-# in a failure only for a step that failed without such a row.
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_STEPS  := views ir signoff-run checks checks-bad
+# The whole flow to GDS, then the views, the sign-off command in every
+# mode, corner and group, and the project's own checks. These steps read
+# only the final stage's files, so they run side by side, each with its
+# own log. The IR map at the workload's activity and the hand-off views
+# follow, since they read the sign-off run's power and reports. With
+# FLOW_RUN and SIGNOFF_RUN named, the generated tables of the integration
+# notes are written again from this build before the views check them.
+# Every step runs, so that one failure does not hide the others. SIGNOFF
+# OPEN passes, because its misses are listed in signoff/pending. In the
+# same way a failing own step whose row own:STEP stands in signoff/pending
+# is counted as open, not passed, and the run ends in a failure only for a
+# step that failed without such a row. SIGNOFF_RECORD=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_STEPS  := views signoff-run checks checks-bad
+SIGNOFF_AFTER   = ir-workload $(if $(FLOW_RUN),integration-doc) handoff
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-run
@@ -179,8 +187,12 @@ signoff:
 	    ( if $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
 	      then echo 0; else echo 1; fi > $(LOG_DIR)/signoff_steps/$$step.rc ) & \
 	done; wait; \
+	for step in $(SIGNOFF_AFTER); do \
+	    if $(MAKE) --no-print-directory $$step > $(LOG_DIR)/signoff_steps/$$step.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(LOG_DIR)/signoff_steps/$$step.rc; \
+	done; \
 	passed=1; open=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_AFTER); do \
 	    echo "==== $$step"; cat $(LOG_DIR)/signoff_steps/$$step.log; \
 	    if [ "$$(cat $(LOG_DIR)/signoff_steps/$$step.rc 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \

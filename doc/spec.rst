@@ -486,6 +486,11 @@ chains 0 to 14 in the core domain and chain 15 in the fabric domain, so no chain
 crosses clocks. ``SDFHx1`` has only an inverted output, so the chains invert.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 
+The chains are stitched by location after global placement, and each is
+reordered after the clock tree so that it takes its flops one clock leaf
+after another. A link between two flops of one leaf sees no clock skew and
+needs no hold buffer.
+
 7 Pipeline
 ==========
 
@@ -576,12 +581,15 @@ Total                                          102,267 13,900 12,621     100.0%
 8.2 Outline and placement
 -------------------------
 
-The block is sized from the expected placed area at 53% utilization and an
-aspect ratio of 1.4:1. The synthesized cells take 11,407 um2. Scan, repair,
-hold buffers and the clock tree are expected to add 16%, the taps 260 um2 and
-the macros 10,895 um2, which gives 24,387 um2 and a core of 46,013 um2 at
-0.53. The core is 253.9 x 181.4 um, and a margin of 2.16 um on each side
-gives a die of 258.2 x 185.8 um.
+The block is sized from the routed area of the frozen design at 53%
+utilization and an aspect ratio of 1.4:1. In the routed block of the
+previous netlist, scan, repair, hold buffers, port buffers and the clock
+tree grew the synthesized cell area by 21.3% (13,837.0 um2 after the ECO
+over 11,406.6 um2 synthesized). The synthesized cells now take 11,336.4 um2,
+which grows to 13,751 um2. With 245 um2 of taps and 10,895 um2 of macros
+this gives 24,891 um2 and a core of 46,964 um2 at 0.53. The core is
+256.4 x 183.3 um, snapped to the site and row grid, and a margin of 2.16 um
+on each side gives a die of 260.8 x 187.5 um (48,891 um2).
 
 - The nine macros stand in one row along the north edge, R0, pins to the west,
   each with a channel of about 7 um on its west side. West to east: the four

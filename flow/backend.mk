@@ -37,7 +37,7 @@ $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAMP_DIR)/9_
 $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/10_eco.log
 
-# final.odb, final.def, final.v, final.spef and the IR report come with it
+# final.odb, final.def, final.v and final.spef come with it
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_eco.odb $(STAMP_DIR)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 	test -s $@
@@ -48,18 +48,7 @@ routed_image: runs/$(DESIGN)_routed.png runs/$(DESIGN)_ir.png
 runs/$(DESIGN)_routed.png: $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.png $@
 
-runs/$(DESIGN)_ir.png: $(BUILD_DIR)/final.gds scripts/ir_map.py
-	python3 scripts/ir_map.py $(BUILD_DIR) --out $@
-
-# ---------------------------------------------------------------------------
-# Static IR drop
-# ---------------------------------------------------------------------------
-
-.PHONY: ir
-ir: $(BUILD_DIR)/final.gds
-	cat $(BUILD_DIR)/reports/final_ir.rpt
-	python3 scripts/ir_map.py $(BUILD_DIR) --out $(BUILD_DIR)/ir_map.png
-	! grep -q ' over the ' $(BUILD_DIR)/reports/final_ir.rpt
+# The IR map at the workload's activity comes from flow/ir.mk
 
 # ---------------------------------------------------------------------------
 # Hand-off views

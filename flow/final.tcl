@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# final.tcl    Final database, netlist, SPEF, IR map and GDS
+# final.tcl    Final database, netlist, SPEF and GDS
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -73,47 +73,6 @@ foreach corner [dict keys $lib_corners] {
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
-
-# ---------------------------------------------------------------------------
-# Static IR drop
-# ---------------------------------------------------------------------------
-
-# The platform leaves M8 and M9 without resistance, which stops the grid
-# analysis (PSM-0021). The extraction rules' values are set here.
-dict for {layer resistance} $strap_resistance {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $strap_capacitance
-}
-
-# SRAM power at full rate, added to each macro by its master
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $macro_power_mw $master]} continue
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] * 1e-3}] -corner slow
-}
-
-set ir_dir $build_dir/ir
-file mkdir $ir_dir
-set ir_lines {}
-foreach {net voltage} [list $power_net $supply_voltage $ground_net 0] {
-    set_pdnsim_net_voltage -net $net -voltage $voltage -corner slow
-    utl::teeStringBegin
-    analyze_power_grid -net $net -corner slow -voltage_file $ir_dir/$net.voltage.csv \
-        -error_file $ir_dir/$net.errors.rpt
-    set log [utl::teeStringEnd]
-    if {![regexp {Worstcase IR drop:\s*([-0-9.eE+]+)} $log -> drop]} {
-        error "no worst-case IR drop in the analysis of $net"
-    }
-    set percent [expr {100.0 * $drop / $supply_voltage}]
-    set verdict [expr {$percent <= $ir_drop_limit_pct ? "within" : "over"}]
-    lappend ir_lines [format "%-4s  %8.2f mV  %6.3f %%  %s the %.1f %% limit" \
-        $net [expr {1e3 * $drop}] $percent $verdict $ir_drop_limit_pct]
-}
-set report [open $build_dir/reports/final_ir.rpt w]
-puts $report "Static IR drop at [format %.2f $supply_voltage] V (slow corner), fed over the M9 pins"
-puts $report "SRAM power: $macro_power_mw (mW per master)"
-puts $report [join $ir_lines \n]
-close $report
-puts [join $ir_lines \n]
 
 # ---------------------------------------------------------------------------
 # GDS

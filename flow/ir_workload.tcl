@@ -122,7 +122,10 @@ foreach {net voltage} [list $power_net $supply_voltage $ground_net 0] {
         error "IR WORKLOAD ERROR: $net was solved at [format %.2f [expr {1e3 * $solved_watts}]] mW,\
                not the [format %.2f [expr {1e3 * $total_watts}]] mW of the power file"
     }
-    lappend ir_lines [format "%-4s  %8.2f mV  %6.3f %%" $net [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply_voltage}]]
+    # The sign-off's ir check owns the limit, so the share is only reported
+    set percent [expr {100.0 * $drop / $supply_voltage}]
+    lappend ir_lines [format "%-4s  %8.2f mV  %6.3f %%  %.0f%% of the %.1f %% budget" \
+        $net [expr {1e3 * $drop}] $percent [expr {100.0 * $percent / $ir_drop_limit_pct}] $ir_drop_limit_pct]
 }
 
 # ---------------------------------------------------------------------------

@@ -80,9 +80,8 @@ if {$blocked} { error "$blocked $reserved_layer shapes of the abstract lie in th
 puts "$lef: [llength $bands] $reserved_layer bands open"
 
 # ---------------------------------------------------------------------------
-# Netlist, SPEF and SDC
+# Netlist
 # ---------------------------------------------------------------------------
 
+# SPEF and the SDC of each mode are written by the hand-off target
 file copy -force $build_dir/final.v $view_dir/$design.v
-file copy -force $build_dir/final.spef $view_dir/$design.spef
-write_sdc -no_timestamp $view_dir/$design.sdc
