@@ -38,10 +38,10 @@ def main():
     for share in (0.0, 0.001, 0.01, 0.5, 0.99, 0.999, 1.0):
         print(f"change at {100 * share:5.1f}%: {changes[round(share * (len(changes) - 1))]:+8.2f} ps")
     worst = sorted(pins, key=lambda pin: later[pin] - earlier[pin])
-    print("largest losses:")
+    print("most negative changes:")
     for pin in worst[:8]:
         print(f"  {pin:60s} {earlier[pin]:8.1f} {later[pin]:8.1f} {later[pin] - earlier[pin]:+8.1f}")
-    print("largest gains:")
+    print("most positive changes:")
     for pin in worst[-4:]:
         print(f"  {pin:60s} {earlier[pin]:8.1f} {later[pin]:8.1f} {later[pin] - earlier[pin]:+8.1f}")
 
