@@ -29,12 +29,13 @@ four-state   Icarus run of the RTL through both resets, with traffic on   No unk
              every interface, a core reset in mid-row and a fabric        scal_valid, ahb_hreadyout or ahb_hresp after
              reset in mid-transfer                                        its domain's reset
 vt-share     SLVT cells over all standard cells, taps and fill left out   At most 28%
-utilization  Cells, taps and macros over the core area, and the outline   53% within 3 points, 1.4 within 0.03
+utilization  Cells, taps and macros over the core area, and the outline   53% within 1 point, 1.4 within 0.03
              width over height
 port-skew    Insertion delay and skew at the registers behind the in\_,   Every group found, on its own clock
              out\_, scal\_, desc\_ and ahb\_ ports, at SS and at FF
-loop-report  Slack and cell chain of the worst path into each             Positive setup and hold slack at SS and FF
-             accumulator register from the accumulator registers
+loop-report  Slack and cell chain of the worst path of every pair of      Positive setup and hold slack at SS and FF
+             loop registers (sum and running maximum), with each cell's
+             type and Vt
 ============ ============================================================ ============================================
 
 A check fails when a tool, input file or report section is missing, when a
@@ -159,6 +160,12 @@ their scan_in ports and exchanges their 100th links.
 The square outline DEF held four cells at 1% utilization and failed on
 utilization as well as on aspect. It now holds 76 flops at 52.85%, so the
 aspect ratio is the only cause.
+
+The utilization bar was narrowed from 3 points to 1 point once the outline
+was sized from the routed area of the frozen design. The routed database of
+run F12, which the 3-point bar passed, now fails it::
+
+   UTILIZATION FAIL: utilization 54.23% is outside 53% +/- 1 points
 
 The scan simulation first took its clock gate model from the testbench,
 which has ICGx1_ASAP7_75t_L only. On the clock tree database of run C3,

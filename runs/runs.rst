@@ -549,3 +549,64 @@ part at 0.63 V would be lower and the leakage at 100 C higher. The SRAM
 figures are the specification's, not a model's. The M8 and M9 values are
 the flow's, not the kit's. Current density was not judged, and no dynamic
 drop was analysed.
+
+11 Each fix at its own stage
+============================
+
+Sign-off run SO2 passed on a block whose ECO carried three structural
+fixes (port buffers, moved leaf clock drivers, scan-input delay cells) and
+routed the whole block again for them. Each fix now sits at the stage of
+its cause, and the ECO keeps only threshold-voltage swaps on the routed
+database. The worst setup path of SO2 was fixed in the RTL (commit
+98cbf35): one request register of ``vpu_csr`` set the enable of all 128
+bits of ``u_sequencer.store_data`` through a buffer tree of 57, 51 and 39
+loads, and four copies of the register now each enable one 32-bit group.
+
+============================ ============================ ==================================
+Fix                          Before (SO2)                 Now
+============================ ============================ ==================================
+input port buffers           ECO, 59 ports, whole reroute global placement, every input
+                                                          that meets logic
+leaf clock drivers           ECO, 7 drivers moved 30 to   tree stage, each driver over 8 um
+                             52 um, whole reroute         from its registers' middle
+scan-input hold in shift     ECO, 7 HB4 cells, whole      tree and global-route repair,
+mode                         reroute                      with the hold exceptions of the
+                                                          scan ports left out
+scan links across leaves     hold repair only             chains reordered leaf by leaf
+                                                          after the tree
+hold margin                  5 ps at tree and global      10 ps at both
+                             route
+clock slew at TT             ECO target of 58 ps at SS    TT timed at the tree stage and
+                             (6% ratio)                   the ECO
+============================ ============================ ==================================
+
+Two margins were sized from the databases of runs G7 to R8 and F12 with
+scripts/stage_figures.tcl and scripts/stage_compare.py:
+
+- Hold. Of the 7,228 endpoints with less than 20 ps of hold slack at global
+  route (scan_en free, the scan ports timed as in shift mode), detailed
+  routing lowered the slack of 1% by more than 3.7 ps. The largest losses
+  were 25.0, 15.8, 14.6 and 10.1 ps, all on the first flops of scan chains,
+  whose long scan_in nets had no repair at the time, and the largest on a
+  repaired register path was 7.7 ps
+  (``u_scalar_unit.u_multiplier.stage2_carry[8]_reg/SI``). Both repairs
+  therefore keep 10 ps.
+- Clock slew. At the typical corner the routed slew of run F12 exceeded the
+  tree stage's estimate by 13.1 ps at most and 3.6 ps at the 99th
+  percentile, over all 13,816 register clock pins. The leaves whose drivers
+  the ECO of run E12R had moved lost up to 52 ps, so the comparison
+  overstates no gain. The tree stage gives a larger driver to any leaf over
+  46 ps.
+
+The changed stages were first tried on the databases of the previous
+netlist (commit 8529b2f). Run C8 is the tree stage of commit 8631100 on the
+placed database of run P6. It moved 85 leaf drivers (the farthest by
+52.0 um), reordered the chains so that links between clock leaves fell from
+8,759 to 2,222, estimated 37.7 ps of clock slew at TT, and inserted 1,191
+hold buffers at 1,441 endpoints. It ended at +0.9 ps setup at SS and +9.9 ps
+hold at FF, with 24,486 um2 of design area (run C7: 24,618 um2). Run E13 is
+the ECO of that commit on the routed database of run R8. It read 65.7 ps of
+clock slew at TT at ``u_rowbuf0.read_data[120]_reg/CLK``, the figure that
+sign-off run SO1 gave for that database, made the 18 setup swaps and 4
+clock-leaf swaps of run E11, and kept the scan-input hold misses of that
+database, which no swap can mend.

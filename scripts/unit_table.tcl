@@ -57,6 +57,14 @@ memory_collect
 memory_map
 opt_clean
 
+# The register copies that the flat synthesis keeps, found inside their
+# unit's module
+set kept {}
+foreach name $kept_registers { lappend kept w:*[string range $name [string first . $name]+1 end] }
+select -set kept_registers {*}$kept %u %ci1 t:\$*dff* %i
+select -assert-count $kept_register_count @kept_registers
+setattr -set keep 1 @kept_registers
+
 # ---------------------------------------------------------------------------
 # Generic synthesis
 # ---------------------------------------------------------------------------
