@@ -115,36 +115,59 @@ early: $(PLACED)
 # CI
 # ---------------------------------------------------------------------------
 
+CI_LOG_DIR     := $(LOG_DIR)/ci
+CI_SIDE_STEPS  := ci-function ci-model
+CI_CHECK_STEPS := early check-floorplan check-floorplan-bad
+CI_SIDE_CORES  := 6
+CI_SIDE_NICE   := 10
+
 .PHONY: ci ci-function ci-model ci-flow
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci_function
+	signoff run signoff/$(DESIGN).toml -j $(CI_SIDE_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD_DIR)/ci_function
 
 ci-model:
 	python3 -m pytest -q model
 
 ci-flow: synth floorplan pdn taps global_place
 
-# Every step runs, so that one failure does not hide the others. The
-# function and model steps run beside the flow, which is mostly one thread.
-CI_SIDE_STEPS := ci-function ci-model
-CI_FLOW_STEPS := ci-flow early check-floorplan check-floorplan-bad
-
+# The flow is the critical path. The function and model steps start with it
+# at a lower priority, on six cores beside OpenROAD's eight, and end long
+# before it does. The checks of the placed database then run side by side,
+# unless the flow failed, because each would start the missing stages anew.
+# Every step runs, so that one failure does not hide the others, and the log
+# of each step is printed in turn at the end.
 ci:
-	@mkdir -p $(LOG_DIR)
-	@( failed=0; \
-	  for step in $(CI_SIDE_STEPS); do \
-	      echo "==== $$step"; \
-	      $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
-	  done; echo $$failed > $(LOG_DIR)/ci_side.failed ) > $(LOG_DIR)/ci_side.log 2>&1 & \
-	side=$$!; failed=0; \
-	for step in $(CI_FLOW_STEPS); do \
-	    echo "==== $$step"; \
-	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
+	@rm -rf $(CI_LOG_DIR)
+	@mkdir -p $(CI_LOG_DIR)
+	@step() { \
+	    start=$$SECONDS; \
+	    if "$$@" > $(CI_LOG_DIR)/$$name.log 2>&1; then result=passed; else result=failed; fi; \
+	    echo "$$result $$((SECONDS - start))" > $(CI_LOG_DIR)/$$name.result; \
+	}; \
+	for name in $(CI_SIDE_STEPS); do \
+	    step nice -n $(CI_SIDE_NICE) $(MAKE) --no-print-directory $$name & \
 	done; \
-	wait $$side || true; cat $(LOG_DIR)/ci_side.log; \
-	side_failed=$$(cat $(LOG_DIR)/ci_side.failed 2>/dev/null || echo 1); \
-	failed=$$((failed + side_failed)); \
-	echo "$$(( $(words $(CI_SIDE_STEPS) $(CI_FLOW_STEPS)) - failed )) passed, $$failed failed"; \
+	echo "==== ci-flow"; \
+	start=$$SECONDS; \
+	if $(MAKE) --no-print-directory ci-flow; then flow=passed; else flow=failed; fi; \
+	echo "==== ci-flow $$flow in $$((SECONDS - start)) s"; \
+	for name in $(CI_CHECK_STEPS); do \
+	    step $(MAKE) --no-print-directory $$name & \
+	    if [ $$flow = failed ]; then wait $$!; fi; \
+	done; \
+	wait; \
+	failed=0; \
+	[ $$flow = passed ] || failed=1; \
+	for name in $(CI_SIDE_STEPS) $(CI_CHECK_STEPS); do \
+	    echo "==== $$name"; \
+	    cat $(CI_LOG_DIR)/$$name.log 2>/dev/null || true; \
+	    result=failed; seconds=?; \
+	    if [ -f $(CI_LOG_DIR)/$$name.result ]; then read result seconds < $(CI_LOG_DIR)/$$name.result; fi; \
+	    echo "==== $$name $$result in $$seconds s"; \
+	    [ "$$result" = passed ] || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words ci-flow $(CI_SIDE_STEPS) $(CI_CHECK_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
