@@ -131,12 +131,12 @@ ci-model:
 
 ci-flow: synth floorplan pdn taps global_place
 
-# The flow is the critical path. The function and model steps start with it
-# at a lower priority, on six cores beside OpenROAD's eight, and end long
-# before it does. The checks of the placed database then run side by side,
-# unless the flow failed, because each would start the missing stages anew.
-# Every step runs, so that one failure does not hide the others, and the log
-# of each step is printed in turn at the end.
+# The flow sets the length of CI, so the function and model steps run beside
+# it at nice 10 on six cores. This cannot make a mutant look hung, because
+# the sign-off limits each mutant run by processor time. After a failed flow
+# the checks of the placed database run one at a time, since each would start
+# the missing stages again. Every step runs, so that one failure does not hide
+# the others.
 ci:
 	@rm -rf $(CI_LOG_DIR)
 	@mkdir -p $(CI_LOG_DIR)
