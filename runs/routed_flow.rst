@@ -274,24 +274,31 @@ The settings of the back-end stages as they now stand are listed below.
 =============================== ================================ =============================================
 Setting                         Value                            Reason
 =============================== ================================ =============================================
+Port buffers                    BUFx4 at every input that meets  a buffer at each port, set at global
+                                logic, kept from repair          placement (runs.rst 11)
 Clock buffers                   BUFx4, BUFx8, BUFx12 in SLVT     derates cost a tenth of the insertion delay
 Root buffer at each clock port  BUFx12 in SLVT                   port wire and a shared root (section 2.1)
 Clock gates                     ICGx3                            edge and balance at FF (section 2.2)
 Tree                            ``-balance_levels``              gated against free branches
+Leaf drivers                    moved to their registers when    slow edges at 30 to 52 um (runs.rst 9, 11)
+                                over 8 um away
+Clock slew at TT                larger leaf driver over 46 ps    60 ps, routed up to 13.1 ps over the
+                                (estimate)                       estimate (runs.rst 11)
 SRAM clock                      own buffer, one level above leaf SRAM input hold of 50 ps
 Late registers behind in_valid  two BUFx2 after the leaf         in_valid budget of 550 ps (section 2.2)
-Hold margin                     5 ps, with HB delay cells        20 ps gave 12,192 buffers (section 2.2)
+Scan chains                     reordered leaf by leaf after     links inside a leaf need no hold buffer
+                                the tree                         (runs.rst 11)
+Hold margin                     10 ps at the tree and global     routing moved repaired hold by up to 7.7 ps
+                                route, with HB delay cells       (runs.rst 11)
+Hold timing                     func, scan-port hold kept,       shift-mode port hold counted (runs.rst 9)
+                                scan_en free
 scan_en                         buffered before global route     13,968 pins on one net (section 3)
 Router layers                   ``set_routing_layers`` only      DRT-0509 (section 4)
 Clock layers                    M3 to M7                         clocks detoured on M4 to M7 (runs.rst 5)
 Fill                            LVT and SLVT                     DPL-0050 (section 5)
-ECO structural round            port buffers, leaf drivers, HB4  cells that a swap cannot give (runs.rst 9)
-ECO port buffer                 BUFx4 at inputs that meet logic  a buffer at each port (runs.rst 9)
-ECO clock leaf move             registers over 58 ps at SS       60 ps at TT, 6% apart (runs.rst 9)
-ECO port hold                   HB4 to 10 ps, below 2 ps         shift-mode hold of scan_in (runs.rst 9)
-ECO timing                      func, scan-port hold kept        shift-mode port hold counted (runs.rst 9)
 ECO trigger                     setup below 0, hold below 2 ps   at either corner, scan_en free
-ECO repair                      Vt swaps, then clock leaf swaps  no wire changes (runs.rst 7)
+ECO repair                      Vt swaps, then clock leaf swaps  no wire changes (runs.rst 7), a leaf kept
+                                                                 under 60 ps at TT
 =============================== ================================ =============================================
 
 9 Not run
