@@ -96,7 +96,7 @@ clean_place:
 PLACED := $(BUILD_DIR)/5_global_place.odb
 BAD_FLOORPLAN := tests/cases/floorplan_data_out_west.tcl
 
-.PHONY: check-floorplan check-floorplan-bad early
+.PHONY: check-floorplan check-floorplan-bad check-macro-tracks-bad early
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py $(PLACED)
 
@@ -108,6 +108,16 @@ check-floorplan-bad: $(PLACED)
 	fi
 	grep "FAIL  settings: pin group data_out" $(BUILD_DIR)/reports/floorplan_bad.txt
 
+# A macro moved off the M4 track grid must be refused, for that reason
+check-macro-tracks-bad: $(PLACED)
+	@mkdir -p $(BUILD_DIR)/reports
+	@if CHECK_DB=$(PLACED) $(OPENROAD) tests/cases/macro_tracks/raised_macro.tcl \
+	        > $(BUILD_DIR)/reports/macro_tracks_bad.txt 2>&1; then \
+	    echo "the macro track check passed a raised macro"; exit 1; \
+	fi
+	grep "macro pins on their tracks" $(BUILD_DIR)/reports/macro_tracks_bad.txt
+	grep "macro pins lie between tracks" $(BUILD_DIR)/reports/macro_tracks_bad.txt
+
 early: $(PLACED)
 	$(SIGNOFF) --early $(PLACED)
 
@@ -117,7 +127,7 @@ early: $(PLACED)
 
 CI_LOG_DIR     := $(LOG_DIR)/ci
 CI_SIDE_STEPS  := ci-function ci-model
-CI_CHECK_STEPS := early check-floorplan check-floorplan-bad
+CI_CHECK_STEPS := early check-floorplan check-floorplan-bad check-macro-tracks-bad
 CI_SIDE_CORES  := 6
 CI_SIDE_NICE   := 10
 

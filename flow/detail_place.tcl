@@ -26,6 +26,7 @@ estimate_parasitics -placement
 
 check_placement -verbose
 check_macros
+check_macro_tracks
 check_constraints
 check_supply_pins
 

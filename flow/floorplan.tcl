@@ -72,6 +72,9 @@ set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_top  [microns [$core yMax]]
 
+# The macros' pins lie on the left edge in M4, so each macro is lowered
+# onto the M4 track grid. A pin between tracks has no access point, and the
+# router then left thousands of violations around the SRAM pins.
 set x $core_left
 foreach column $macro_columns {
     set x [snap [expr {$x + $macro_channel}] $site_width]
@@ -79,16 +82,22 @@ foreach column $macro_columns {
     set column_width 0.0
     foreach name $column {
         set inst [find_macro $name]
-        set width  [microns [[$inst getMaster] getWidth]]
-        set height [microns [[$inst getMaster] getHeight]]
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $height}]] \
+        set master [$inst getMaster]
+        set width  [microns [$master getWidth]]
+        set height [microns [$master getHeight]]
+        lassign [lindex [macro_pins $master] 0] layer offset
+        lassign [track_grid $layer] first pitch
+        set y [to_dbu [expr {$top - $height}]]
+        set y [expr {$y - (($y + $offset - $first) % $pitch + $pitch) % $pitch}]
+        place_macro -macro_name [$inst getName] -location [list $x [microns $y]] \
             -orientation $macro_orientation -exact
-        set top [expr {$top - $height - $macro_stack_gap}]
+        set top [expr {[microns $y] - $macro_stack_gap}]
         set column_width [expr {max($column_width, $width)}]
     }
     set x [expr {$x + $column_width}]
 }
 check_macros
+check_macro_tracks
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

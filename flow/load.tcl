@@ -197,6 +197,55 @@ proc check_macros {} {
     if {[llength $problems]} { error "illegal macro placement:\n[join $problems \n]" }
 }
 
+# Track grid of a layer across its preferred direction: first track, pitch
+proc track_grid {layer} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    return [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+
+# Signal pins of a macro master as {layer offset}, the offset being the pin
+# centre across its layer's direction, from the macro's origin in R0
+proc macro_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    lappend pins [list $layer [expr {([$box yMin] + [$box yMax]) / 2}]]
+                } else {
+                    lappend pins [list $layer [expr {([$box xMin] + [$box xMax]) / 2}]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Every signal pin of every macro must lie on a track of its layer, or the
+# router finds no access point for it
+proc check_macro_tracks {} {
+    set off_track {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        incr count
+        lassign [$inst getLocation] origin_x origin_y
+        foreach pin [macro_pins [$inst getMaster]] {
+            lassign $pin layer offset
+            lassign [track_grid $layer] first pitch
+            set origin [expr {[$layer getDirection] eq "HORIZONTAL" ? $origin_y : $origin_x}]
+            if {($origin + $offset - $first) % $pitch} { lappend off_track [$inst getName]/[$layer getName] }
+        }
+    }
+    if {[llength $off_track]} {
+        error "[llength $off_track] macro pins lie between tracks, first [lrange [lsort -unique $off_track] 0 4]"
+    }
+    puts "macro pins on their tracks: $count macros"
+}
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
