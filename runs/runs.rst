@@ -54,6 +54,15 @@ E12   fb3549f      ECO            +8.4       0          +12.9/+1.5 \-        \- 
 F12   fb3549f      final          +8.4       0          +12.9/+1.5 \-        \-      99,337    24,977       section 9
 SO2   fb3549f      sign-off       +8.4       0          +1.5       \-        pass    99,337    \-           section 9, SIGNOFF PASS
 IW1   fb3549f      IR map         \-         \-         \-         \-        \-      99,337    \-           section 10
+C8    8631100      clock tree     +0.9       0          +18.4/+9.9 \-        \-      \-        24,486       section 11, trial on P6
+E13   8631100      ECO            +8.7       0          -51.5/     \-        \-      \-        \-           section 11, trial on R8
+                                                        -26.7
+P7    8d0ed90      placement      \-         \-         \-         \-        \-      \-        \-           section 12, supply pins
+S2    348e87f      synthesis      \-         \-         \-         \-        \-      95,323    \-           section 12, fresh clone
+P8    348e87f      placement      +3.0       0          \-         \-        \-      91,270    23,787       section 12
+C9    348e87f      clock tree     +1.3       0          +13.3/+7.1 \-        \-      \-        24,457       section 12
+G8    348e87f      global route   -1.3       -2.3       +12.8/+4.9 0         \-      \-        24,722       section 12
+R9    348e87f      detailed route \-         \-         \-         \-        3,145*  \-        \-           section 12, stopped
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -610,3 +619,67 @@ clock slew at TT at ``u_rowbuf0.read_data[120]_reg/CLK``, the figure that
 sign-off run SO1 gave for that database, made the 18 setup swaps and 4
 clock-leaf swaps of run E11, and kept the scan-input hold misses of that
 database, which no swap can mend.
+
+12 Clean rebuilds
+=================
+
+The block was built from a fresh clone of commit 348e87f with an empty
+build folder and an empty HOME, at the pinned thread counts (8, and 12 for
+detailed routing): ``make place`` and then ``make final``. A first fresh
+build at commit 8d0ed90 (run P7) had stopped in global placement::
+
+   Error: global_place.tcl, 85 530 supply pins are unconnected: port_buffer_12411711/VDD ...
+
+``global_connect`` passes over cells marked do not touch, and the new port
+buffers were marked before their supplies were joined. Commit 348e87f joins
+them first, and the build started again from an empty folder.
+
+Synthesis (run S2) gave 95,332 cells, 9 of them macros, and 11,336.4 um2 of
+standard cells after the synthesis buffers were removed, so the floorplan
+sized the core at 256.446 x 183.330 um and the die at 260.766 x 187.490 um
+(48,891 um2). Placement (run P8) put a buffer at 265 input ports and met
+setup at SS by 3.0 ps, with 23,787 um2 of design area. The tree stage (run
+C9) moved 97 leaf drivers (the farthest by 50.0 um), cut the links between
+clock leaves from 8,825 to 2,214, estimated 41.5 ps of clock slew at TT (no
+leaf needed a larger driver), inserted 1,253 hold buffers and ended at
++1.3 ps setup (SS) and +7.1 ps hold (FF). Global route (run G8) had no
+overflow, and after repair reached -1.3 ps setup at SS (-2.3 ps in all) and
++12.8 ps (SS) and +4.9 ps (FF) of hold, with 351 more hold buffers and
+24,722 um2 of design area (52.6% of the core). The previous build had
+reached -9.5 ps (-38.9 ps) at the same stage (run G7).
+
+Detailed route R9 did not converge. Its violation count after each pass
+was::
+
+   43,167   9,119   7,906   3,675   3,308   3,222   3,145
+
+against 37,224, 6,084, 4,289, 178, 13, 6, 6 and 0 in run R8. After the
+sixth pass nearly all were on M4, V4 and M5 (880 rect-only and 300 shorts on
+M4, 220 shorts on V4, 774 shorts and 324 end-of-line keep-outs on M5), and
+the router had warned of the SRAM pins from its start::
+
+   [WARNING DRT-0418] Term u_rowbuf0.u_macro/rd_out[9] has no pins on routing grid
+   [WARNING DRT-0418] message limit (1000) reached. This message will no longer print.
+
+Run R8 printed no such warning. The SRAM pins lie on M4 at the macros' west
+edge on a 48 nm pitch, and the macro row stands against the core's north
+edge. The new core is 1.89 um taller, which is not a whole number of M4
+pitches, so every SRAM pin fell between two M4 tracks. The outline of run
+P6 had put them on the tracks by chance. The run was stopped after 3 h 12
+min.
+
+Commit 4d26c13 lowers each macro onto the track grid of its pins' layer
+(by at most 47 nm), and ``check_macro_tracks`` now stops the floorplan and
+the detailed placement on any macro pin between tracks. On the placed
+database of run P8 it reports::
+
+   Error: raised_macro.tcl, 7 2146 macro pins lie between tracks, first u_gain0.u_macro/M4 ...
+
+and on the floorplan of commit 4d26c13 it passes. ``make
+check-macro-tracks-bad``, run in CI, raises one SRAM by half a pitch on the
+placed database and requires the check to pass before and to fail after.
+
+The clean build was then started again from a fresh clone of commit
+4d26c13 with an empty build folder (run B2). It had not finished detailed
+routing when the session closed, so this record has no routed figures of
+the new netlist, and no sign-off run of it was made.
