@@ -8,12 +8,11 @@ lanes, a scalar unit for the reciprocal square root, the softmax reciprocal and
 the angle recurrence, and an AHB-Lite port for its registers and memories. It
 is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
-<img src="runs/roraima_vpu_placed.png" width="480" alt="Placed layout of roraima_vpu">
+<img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The placed block of run P5 is shown above. The nine SRAM macros stand along
-the north edge with the logic below them, and the reserved M7 bands are
-hatched. The picture is drawn from the placed DEF by `make image`
-(scripts/layout_image.py).
+The routed block of run F12 (the previous netlist), drawn by the final stage
+without the supply grid. The nine SRAM macros stand along the north edge with
+the logic below them, and the reserved M7 bands run north to south.
 
 ## 1 Documents
 
@@ -21,12 +20,15 @@ The design is described by the following documents.
 
 | Document | Contents |
 |---|---|
-| doc/spec.rst | Roraima-VPU vector unit specification: operations, number formats, pipeline, memories, clocks, resets, scan and floorplan |
+| doc/spec.rst | Roraima-VPU vector unit specification: operations, number formats, pipeline, memories, clocks, resets, scan, size and floorplan |
 | doc/interface.rst | Roraima-VPU interface: ports, descriptor and record formats, AHB-Lite map and ordering rules |
+| doc/integration.rst | Roraima-VPU integration notes: outline, pins, M7 bands, supply, clocks, port budgets, resets, IR drop, scan and the limits of the views |
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
+| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the database of sign-off run SO2 |
 | runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO2 |
+| runs/own_checks.rst | The project's own checks and their failure cases |
 
 ## 2 Tools
 
@@ -36,122 +38,143 @@ The project needs the following tools on the PATH.
 |---|---|
 | `signoff` | the project's sign-off: function, timing, layout, power and limits |
 | Yosys (with read_slang) | synthesis |
-| OpenROAD | floorplan to routing, extraction and views, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` |
+| OpenROAD | floorplan to routing, extraction, IR map and views, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` |
 | KLayout | GDS and layout pictures |
-| Icarus Verilog, Verilator | four-state run and scan shift simulation |
+| Icarus Verilog, Verilator | four-state run, scan shift simulation and the loop run's failure cases |
 | Python 3 with pytest | the reference model and report scripts |
 
-Only SIGNOFF PASS from `signoff` is signed off. Items that are not met stand in
-signoff/pending with their figures.
+Only SIGNOFF PASS from `signoff` is signed off.
 
 ## 3 Use
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the function checks of `signoff` (lock, design, bench, coverage and
-mutants), the model's tests, the flow through global placement, `signoff
---early` on the placed database, and the floorplan check on it, together with
-a run of that check on a bad input that must fail.
+mutants) and the model's tests beside the flow through global placement,
+then `signoff --early` on the placed database and the floorplan check on it,
+together with a run of that check on a bad input that must fail.
 
 | Command | Result |
 |---|---|
 | `make ci` | the CI checks above |
 | `make place` | synthesis to detailed placement in build/roraima_vpu |
-| `make final views` | clock tree, routing, ECO stage, GDS, LEF and Liberty views |
-| `make signoff` | the whole flow from RTL to GDS, then side by side the views, the IR report, `signoff run` and the project's own checks with their failure cases; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv |
-| `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run`, in build/roraima_vpu/ir_workload |
-| `make units` | the table of cells, flops and area by unit in the specification, from a synthesis that keeps the top's unit instances |
+| `make final` | clock tree, routing, ECO and final stages, to the GDS |
+| `make signoff` | the whole flow from RTL to GDS, then side by side the views, `signoff run` and the project's own checks with their failure cases, and after them the IR map at the workload's activity and the hand-off views; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv, and `FLOW_RUN` and `SIGNOFF_RUN` rewrite the generated tables of the integration notes |
+| `make handoff` | the hand-off views below, checked against the build |
+| `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run` |
+| `make units` | the table of cells, flops and area by unit in the specification |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 6 of 6 steps in 33.8 minutes at commit 127c240 on the 15-core
-machine.
+passed 6 of 6 steps in 28.4 minutes at commit 4c72f08 while detailed routing
+took 12 of the 15 cores; the flow to global placement took 25.4 of them. On
+a lighter machine the same driver took 22.0 minutes (commit 107075d). The
+aim of 20 minutes is not reached, because synthesis (6 minutes, most of it
+in ABC on one thread) and global placement (9 to 13 minutes) alone take
+about 16 minutes. Commit 4d26c13 adds `check-macro-tracks-bad` to the
+checks of the placed database, which run side by side.
+
+The hand-off views are built by make into build/roraima_vpu/views and are
+not committed.
+
+| View | Make target | Path in build/roraima_vpu/views |
+|---|---|---|
+| GDS | `make handoff` | roraima_vpu.gds |
+| LEF abstract, 17 M7 bands open, supply pins on M9 | `make views` | roraima_vpu.lef |
+| Liberty at SS and FF, each written in a session of its own | `make views` | roraima_vpu_SS.lib, roraima_vpu_FF.lib |
+| Netlist | `make handoff` | roraima_vpu.v |
+| SPEF at SS and FF (the kit has one extraction rule set, so both carry the same parasitics) | `make handoff` | roraima_vpu_SS.spef, roraima_vpu_FF.spef |
+| SDC of each mode | `make handoff` | roraima_vpu_func.sdc, roraima_vpu_shift.sdc |
+| IR map at the workload's activity | `make handoff` (from `make ir-workload`) | roraima_vpu_ir.png |
+| Pin list | `make handoff` | roraima_vpu_pins.csv |
+| Integration notes, checked against the build | `make handoff` | roraima_vpu_integration.rst |
+| Checksums | `make handoff` | SHA256SUMS |
 
 ## 4 Results
 
-The targets of the specification are compared below with the measured
-results. Each figure names the run that gave it; runs are listed in
-runs/runs.rst. Sign-off run SO2 is `make signoff SIGNOFF_RECORD=--record` at
-commit fb3549f on the routed block of runs R8, E12R, E12 and F12 (RTL of
-commit 15cda62); its figures are in runs/signoff.csv. `signoff run` ended in
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable). `make signoff` counted 5 steps passed, 1 open and 0
-failed: the open step is the flow's own IR estimate (`ir`), listed as
-own:ir in signoff/pending.
+The design changed after sign-off run SO2: the RTL has four copies of the
+host request for the store register (commit 98cbf35), and each structural
+fix of that run's ECO now sits at its own stage (commits 8d0ed90 to
+4d26c13, runs.rst sections 11 and 12). The changed design has not yet been
+routed to the end or signed off. Its first clean build (runs S2 to R9)
+reached global route with every target there met or nearly met, and its
+detailed route stalled on SRAM pins that the taller outline had put between
+M4 tracks. The second clean build (run B2) was under way when this README
+was written.
 
-| Target | Limit | Measured | Run |
+The table below gives the targets with the figures of the last signed-off
+block, sign-off run SO2 at commit fb3549f (RTL of commit 15cda62, the
+previous netlist), and beside them the figures of the changed design as far
+as it has been built. Runs are listed in runs/runs.rst.
+
+| Target | Limit | Sign-off run SO2 (previous netlist) | Changed design |
 |---|---|---|---|
-| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | SO2 |
-| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | SO2 |
-| Mutants caught, all and control | 85% and 70% | 90% and 95%; survivors 2, 4, 26 and 104 | SO2 |
-| Logic checks of the final netlist (size, equiv, rtl, structure, crossings, gatesim) | pass | all pass, rtl with 419 of 43,137 points on random cycles | SO2 |
-| Setup and hold, func mode, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | SO2 |
-| Setup and hold, shift mode, SS, TT and FF | no negative slack | pass; +1.5 ps hold (FF), +638 ps setup (SS) | SO2 |
-| Clock slew at TT | at most 60 ps | 51.9 ps, 0 of 13,816 register clock pins over | SO2 |
-| Port skew at the port registers | ASAP7: 5% of the period or 30 ps | 18.7 ps core_clk, 1.8 ps fabric_clk at SS (func) | SO2 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass; 0 ports meet logic without a buffer | SO2 |
-| Setup at SS and hold at FF on the flow's extraction | no negative slack | -28.7 ps and -1.1 ps routed; +8.4 ps and +1.5 ps after the ECO | R8, E12 |
-| Cells | ceiling 100,000 (plan estimate about 50,000) | 95,849 synthesized, 99,337 after the ECO | SO2, F12 |
-| SLVT share | at most 28% of cells | 3.02% | own check, F12 |
-| Utilization and aspect ratio | 53% at 1.4:1 | 54.23% routed, core 253.9 x 181.4 um (1.399), die 258.2 x 185.8 um | own check, F12 |
-| Global route overflow, M2 to M7 (clocks M3 to M7), M7 bands | no overflow, 17 bands free | 0 overflow, 17 bands free in the GDS | R8, F12 |
-| Detailed route, routing and DRC checks, LVS, antennas | clean | 0 router violations after the ECO route; sign-off routing, DRC (99 of 494 windows), LVS (metal traced to pins, no LVS deck in the kit) and antenna (no antenna rules in the kit) pass | E12R, SO2 |
-| Loop paths (sum and running maximum) | positive slack at SS and FF | +21.1 ps setup at SS | own check, F12 |
-| Port register clock offset | listed where late on purpose | data_in registers up to 35.8 ps from the mean at SS, listed under `[[timing.offset]]` | own check, F12 |
-| Scan | 16 chains, every flop stitched, shift simulation | 16 chains, 13,816 flops, 256 bits through each chain without error | own check, F12 |
-| Power, workload run | reported | 86.9 mW at TT | SO2 |
-| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS at the workload's activity (TT, 0.7 V); the flow's map at SS and 0.63 V with the same activity gives 0.60% and 0.53%, and with OpenSTA's default activity 2.06% and 2.05% | SO2, IW1, F12 |
-| GDS and views | produced | GDS, LEF with the 17 M7 bands open, SS and FF Liberty (each in a session of its own), netlist, SPEF, SDC, IR map | F12, SO2, IW1 |
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 (function checks of commit 4c72f08 in CI) |
+| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | pass (CI, commit 4c72f08) |
+| Mutants caught, all and control | 85% and 70% | 90% and 95% | pass; survivors 2, 4, 26 and 107 (CI, commit 4c72f08) |
+| Logic checks of the final netlist | pass | all pass | not run |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | global route G8: -1.3 ps setup (SS), +4.9 ps hold (FF), estimated |
+| Clock slew at TT | at most 60 ps | 51.9 ps | tree stage C9: 41.5 ps, estimated |
+| Port skew at the port registers | 5% of the period or 30 ps | 18.7 ps core_clk, 1.8 ps fabric_clk | not run |
+| Port buffers | a buffer at every port | pass, after a structural ECO | 265 input ports buffered at placement (P8) |
+| Cells | planned 100,000, size check at 1.5 times | 95,849 synthesized | 95,323 synthesized (S2) |
+| SLVT share | at most 28% of cells | 3.02% (F12) | 0.01% at placement (P8) |
+| Utilization | 53% within 1 point, 1.4:1 | 54.23% (F12), outside 1 point | 52.6% at global route (G8) |
+| Die area | at most 49,150 um2 | 47,958 um2 | 48,891 um2 (260.8 x 187.5 um) |
+| Global route overflow, M7 bands | none, 17 bands free | 0, 17 bands | 0, 17 bands (G8) |
+| Detailed route, DRC, LVS, antennas | clean | pass (DRC on 99 of 494 windows, LVS by metal tracing) | R9 stalled at 3,145 violations; B2 not finished |
+| Loop paths | positive slack at SS and FF | +21.1 ps setup (SS), +27.7 ps hold (FF), runs/loop_report.rst | not run |
+| Power, workload run | reported | 86.9 mW at TT | not run |
+| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS | not run |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, IR map (F12, SO2, IW1) | not built |
 
-<img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
-
-The routed block of run F12, drawn by the final stage without the supply
-grid. The IR map for integration (runs/roraima_vpu_ir.png) is that of run
-IW1, the workload's power of sign-off run SO2 on the database of run F12 at
-SS and 0.63 V. It shows VDD left and VSS right in 2 um bins, on a scale from
-0 to the 2% limit with white over it, and is drawn by scripts/ir_map.py.
+The back-to-back run of the bench (run 11 of the test plan) fed 512 groups of
+the 4,096-element row in 512 cycles and 256 groups of the 2,048-score split
+in 256 cycles, with no input cycle missed, and 76 of the 256 groups (29.7%)
+raised the running maximum. These figures come from the bench check of
+commit d76985c, not from a release run.
 
 ## 5 Status
 
-The RTL is frozen at commit 15cda62, the last commit that changed rtl/.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test. The figures above come from the runs named in the table.
+The RTL is frozen at commit 98cbf35, the last commit that changed rtl/. The
+change after the earlier freeze at 15cda62 is the copy of the host request,
+for the worst setup path of sign-off run SO2.
 
 The following is closed:
 
-- the specification, interface, design review and test plan (doc/);
+- the specification with the planned size and the table of cells by unit,
+  the interface, the design review, the test plan and the integration notes
+  (doc/);
 - the bit-exact reference model and its tests (model/);
-- the RTL with eight lanes and nine macros, and the self-checking testbench,
-  with coverage and mutants in CI;
-- both SDC modes, the flow from synthesis to GDS and the hand-off views;
-- the project's own checks, each shown failing once on a bad input;
-- every check of `signoff run`, which ended in SIGNOFF PASS in run SO2.
+- the RTL with eight lanes and nine macros, and the self-checking testbench
+  with the back-to-back run, coverage and mutants in CI;
+- both SDC modes, and the flow from synthesis to GDS with each fix at its
+  own stage: port buffers at placement; leaf clock drivers, scan chains by
+  clock leaf, the typical corner and hold repair of the scan inputs at the
+  clock tree; hold repaired to a 10 ps margin at the tree and global route;
+  the ECO as threshold-voltage swaps on the routed database only;
+- the hand-off target, the IR map at the workload's activity and the loop
+  report, each tried on the routed block of run F12;
+- the project's own checks, each shown failing once on a bad input.
 
-What is open is listed in signoff/pending, a row for each miss with its
-figure, and summarized below. `signoff run` itself ended in SIGNOFF PASS in
-run SO2; the open rows are the project's own.
+The following is open:
 
-- The flow's own IR analysis, at SS and 0.63 V with OpenROAD's default
-  activity (223 mW), gives 2.06% on VDD and 2.05% on VSS (run F12), with
-  the worst drop in a row of logic near (87.6, 61.3) um. The sign-off's,
-  at the workload's activity (86.9 mW at TT), gives 0.52% and 0.48% (run
-  SO2). The `ir` step of `make signoff` fails on the former and is counted
-  open, as own:ir. No grid or placement change was tried against it.
-- The cell count is nearly twice the plan's estimate of 50,000, because the
-  eight lanes that the rate needs are larger than planned.
-- Mutants 2, 4, 26 and 104 survive. The test plan gives the reason for each;
+- No clean rebuild of the changed design has reached the GDS, so it has no
+  `signoff run`, no routed figures, no loop report or views of its own, and
+  no release. Run B2 restarts that build from commit 4d26c13; the stages
+  that it finishes stay in the build folder, and its detailed route takes
+  about 2 h 20 min at 12 threads.
+- CI takes 22 to 28 minutes against the aim of 20 (section 3).
+- The hold margin, the tree stage's slew target and the outline growth are
+  sized from the previous netlist's runs (runs.rst section 11); the changed
+  design has not shown them after routing.
+- Mutants 2, 4, 26 and 107 survive. The test plan gives the reason for each;
   the three equivalents are argued from the RTL, not proved.
-- The DRC check ran the kit's deck on 99 of the die's 494 windows, and the
-  SRAMs are black boxes without layout. The LVS check traced metal to the
-  cells' pins, since the kit has no LVS deck.
-- The hold margins left are small: +1.5 ps at FF in both modes and +7.7 ps
-  at TT (run SO2), on scan links between registers of different clock
-  leaves. The ECO's Vt round stops at 0 ps for those; they would need delay
-  cells and another route of the block.
-- The ECO's structural round estimates the clock slew at TT from SS by a
-  fixed ratio of 6% measured on one routed block (runs.rst section 9); the
-  flow does not time the typical corner itself.
-- The ECO stage's incremental route takes the whole block through the
-  router again (1 h 06 min at 12 threads and 42.5 GB in run E12R). The
-  clock-tree stage still places some leaf drivers 30 to 52 um from their
-  registers; the structural round of the ECO moves them after routing,
-  where the tree stage itself could have avoided them.
+- The DRC check of SO2 ran the kit's deck on 99 of the die's 494 windows,
+  and the SRAMs are black boxes without layout. The LVS check traced metal
+  to the cells' pins, since the kit has no LVS deck.
+- A row that follows another row directly loses one input cycle when the
+  earlier row's pass 2 reads the macro that the next write needs, which is
+  why the workload gives 7.986 elements per cycle (test plan, run 11).
+- The synthesis of the table by unit repeats the library set-up of
+  flow/synth.tcl (scripts/unit_table.tcl); sharing it would change the
+  synthesis stage's inputs.
