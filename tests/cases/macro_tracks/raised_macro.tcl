@@ -9,6 +9,7 @@ check_macro_tracks
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + 24}]
     puts "[$inst getName] raised by 24 nm"
     break
