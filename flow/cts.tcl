@@ -285,31 +285,84 @@ report_clock_arrivals 7_cts_before_repair
 # ---------------------------------------------------------------------------
 
 # A leaf whose registers see more than the target gets the next larger
-# driver
+# driver. A leaf that has the largest already is split along its longer
+# side: a copy of its driver, fed from the same net, takes the far half of
+# the loads, and each driver stands in the middle of its own. The builder
+# gave some gated rope-word leaves nine registers over 50 um.
+proc middle_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] \
+                 [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc place_at_middle {inst iterms} {
+    lassign [middle_of $iterms] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 puts "worst register clock slew at $clock_slew_corner before sizing: [worst_clock_pin_slew $clock_slew_corner]"
 set resized 0
+set split 0
 dict for {net pins} [register_clock_pins] {
     set worst 0.0
     foreach pin $pins { set worst [expr {max($worst, [clock_pin_slew $pin $clock_slew_corner])}] }
     if {$worst <= $clock_slew_target_ps} continue
-    set driver ""
-    foreach iterm [[$block findNet $net] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} continue
+    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+    if {![llength $driver_pin]} continue
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
     set size [lsearch $clock_buffers [[$driver getMaster] getName]]
-    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
-        puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, driver [[$driver getMaster] getName] not resized"
+    if {$size < 0} {
+        puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, driven by [[$driver getMaster] getName]"
         continue
     }
-    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-    incr resized
+    if {$size < [llength $clock_buffers] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+        incr resized
+        continue
+    }
+    set output [[$driver findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [middle_of $loads] x y width height
+    set loads [lsort -command [list apply {{vertical a b} {
+        set box_a [[$a getInst] getBBox]
+        set box_b [[$b getInst] getBBox]
+        expr {$vertical ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
+    }} [expr {$height > $width}]] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set twin_net [odb::dbNet_create $block [$output getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm [lrange $loads $half end] {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    place_at_middle $driver [lrange $loads 0 [expr {$half - 1}]]
+    place_at_middle $twin [lrange $loads $half end]
+    puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, split in two of [llength $loads] loads"
+    incr split
 }
-if {$resized} {
+if {$resized || $split} {
+    global_connect
     detailed_placement
     estimate_parasitics -placement
 }
-puts "leaf drivers resized for clock slew: $resized"
+puts "leaf drivers resized for clock slew: $resized, leaves split: $split"
 puts "worst register clock slew at $clock_slew_corner: [worst_clock_pin_slew $clock_slew_corner]"
 
 # ---------------------------------------------------------------------------
