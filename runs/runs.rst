@@ -680,6 +680,21 @@ check-macro-tracks-bad``, run in CI, raises one SRAM by half a pitch on the
 placed database and requires the check to pass before and to fail after.
 
 The clean build was then started again from a fresh clone of commit
-4d26c13 with an empty build folder (run B2). It had not finished detailed
-routing when the session closed, so this record has no routed figures of
-the new netlist, and no sign-off run of it was made.
+4d26c13 with an empty build folder (run B2). Its floorplan put every macro
+pin on a track, and placement buffered 265 input ports. Its tree stage
+stopped::
+
+   Error: cts.tcl, 307 invalid command name "NULL"
+
+The resizing loop looked the leaf net up in odb by its STA name, which odb
+does not know, and in run C9 no leaf had needed it. On this tree five gated
+rope-word leaves (``clknet_4_13__leaf`` of words 0, 1, 2, 3 and 5) read
+49.7 to 57.2 ps at TT against the 46 ps target, each already driven by a
+BUFx12, with nine registers over up to 51 um. Commit 88cd427 takes the
+driver from STA and splits such a leaf along its longer side: a copy of its
+driver, fed from the same net, takes the far half of the loads, and each
+driver stands in the middle of its own. On the tree database of run B2 that
+split the five leaves and brought the worst register clock slew at TT to
+45.8 ps. The clone was brought to commit 88cd427, which changed only
+flow/cts.tcl, and ``make final`` went on from the tree stage, so each stage
+of run B2 is built once from committed files.

@@ -65,13 +65,12 @@ together with a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 6 of 6 steps in 28.4 minutes at commit 4c72f08 while detailed routing
-took 12 of the 15 cores; the flow to global placement took 25.4 of them. On
-a lighter machine the same driver took 22.0 minutes (commit 107075d). The
-aim of 20 minutes is not reached, because synthesis (6 minutes, most of it
-in ABC on one thread) and global placement (9 to 13 minutes) alone take
-about 16 minutes. Commit 4d26c13 adds `check-macro-tracks-bad` to the
-checks of the placed database, which run side by side.
+passed 7 of 7 steps in 24.9 minutes at commit 5efdca2, while a clock-tree
+and routing run used 8 to 12 of the 15 cores; the flow to global placement
+took 22.2 minutes of it. On a lighter machine the same driver took 22.0
+minutes (commit 107075d, 6 steps). The aim of 20 minutes is not reached,
+because synthesis (6 minutes, most of it in ABC on one thread) and global
+placement (9 to 13 minutes) alone take about 16 minutes.
 
 The hand-off views are built by make into build/roraima_vpu/views and are
 not committed.
