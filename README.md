@@ -159,9 +159,10 @@ The following is open:
 
 - No clean rebuild of the changed design has reached the GDS, so it has no
   `signoff run`, no routed figures, no loop report or views of its own, and
-  no release. Run B2 restarts that build from commit 4d26c13; the stages
-  that it finishes stay in the build folder, and its detailed route takes
-  about 2 h 20 min at 12 threads.
+  no release. Run B2 builds it from a fresh clone (commit 4d26c13, the tree
+  stage on from commit 88cd427); the stages that it finishes stay in the
+  build folder, and its detailed route takes about 2 h 20 min at 12
+  threads.
 - CI takes 22 to 28 minutes against the aim of 20 (section 3).
 - The hold margin, the tree stage's slew target and the outline growth are
   sized from the previous netlist's runs (runs.rst section 11); the changed
