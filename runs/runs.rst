@@ -63,6 +63,9 @@ P8    348e87f      placement      +3.0       0          \-         \-        \- 
 C9    348e87f      clock tree     +1.3       0          +13.3/+7.1 \-        \-      \-        24,457       section 12
 G8    348e87f      global route   -1.3       -2.3       +12.8/+4.9 0         \-      \-        24,722       section 12
 R9    348e87f      detailed route \-         \-         \-         \-        3,145*  \-        \-           section 12, stopped
+P9    4d26c13      placement      +1.6       0          \-         \-        \-      91,320    23,792       section 12, run B2
+C10   88cd427      clock tree     +1.0       0          +17.7/+9.9 \-        \-      \-        24,493       section 12, run B2
+G9    88cd427      global route   -3.4       -4.8       +20.0/+5.5 0         \-      \-        24,753       section 12, run B2
 ===== ============ ============== ========== ========== ========== ========= ======= ========= ============ =======================
 
 2 Cell count
@@ -698,3 +701,16 @@ split the five leaves and brought the worst register clock slew at TT to
 45.8 ps. The clone was brought to commit 88cd427, which changed only
 flow/cts.tcl, and ``make final`` went on from the tree stage, so each stage
 of run B2 is built once from committed files.
+
+Placement (run P9) met setup at SS by 1.6 ps with 91,320 cells, 13 of them
+SLVT. The tree stage (run C10) moved 102 leaf drivers (the farthest by
+54.7 um), cut the links between clock leaves from 8,846 to 2,344, split the
+five leaves above, inserted 1,491 hold buffers and ended at +1.0 ps setup
+(SS) and +9.9 ps hold (FF), with 45.8 ps of estimated clock slew at TT.
+Global route (run G9) had no overflow (19.32% of the resources in use) and
+after repair reached -3.4 ps setup at SS (-4.8 ps in all), +20.0 ps (SS)
+and +5.5 ps (FF) of hold with 212 more hold buffers, and 24,753 um2 of
+design area (52.7% of the core). Detailed route R10 then started, and its
+pin access printed no DRT-0418 warning. It had not finished when the
+session closed, so this record has no routed figures of the changed
+design, and no sign-off run of it was made.

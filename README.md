@@ -97,8 +97,9 @@ fix of that run's ECO now sits at its own stage (commits 8d0ed90 to
 routed to the end or signed off. Its first clean build (runs S2 to R9)
 reached global route with every target there met or nearly met, and its
 detailed route stalled on SRAM pins that the taller outline had put between
-M4 tracks. The second clean build (run B2) was under way when this README
-was written.
+M4 tracks. The second clean build (run B2, runs P9 to R10), with the
+macros on the track grid, reached global route with no overflow and was in
+detailed routing when this README was written.
 
 The table below gives the targets with the figures of the last signed-off
 block, sign-off run SO2 at commit fb3549f (RTL of commit 15cda62, the
@@ -111,16 +112,16 @@ as it has been built. Runs are listed in runs/runs.rst.
 | Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | pass (CI, commit 4c72f08) |
 | Mutants caught, all and control | 85% and 70% | 90% and 95% | pass; survivors 2, 4, 26 and 107 (CI, commit 4c72f08) |
 | Logic checks of the final netlist | pass | all pass | not run |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | global route G8: -1.3 ps setup (SS), +4.9 ps hold (FF), estimated |
-| Clock slew at TT | at most 60 ps | 51.9 ps | tree stage C9: 41.5 ps, estimated |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | global route G9: -3.4 ps setup (SS), +5.5 ps hold (FF), estimated |
+| Clock slew at TT | at most 60 ps | 51.9 ps | tree stage C10: 45.8 ps, estimated |
 | Port skew at the port registers | 5% of the period or 30 ps | 18.7 ps core_clk, 1.8 ps fabric_clk | not run |
-| Port buffers | a buffer at every port | pass, after a structural ECO | 265 input ports buffered at placement (P8) |
+| Port buffers | a buffer at every port | pass, after a structural ECO | 265 input ports buffered at placement (P9) |
 | Cells | planned 100,000, size check at 1.5 times | 95,849 synthesized | 95,323 synthesized (S2) |
-| SLVT share | at most 28% of cells | 3.02% (F12) | 0.01% at placement (P8) |
-| Utilization | 53% within 1 point, 1.4:1 | 54.23% (F12), outside 1 point | 52.6% at global route (G8) |
+| SLVT share | at most 28% of cells | 3.02% (F12) | 0.01% at placement (P9) |
+| Utilization | 53% within 1 point, 1.4:1 | 54.23% (F12), outside 1 point | 52.7% at global route (G9) |
 | Die area | at most 49,150 um2 | 47,958 um2 | 48,891 um2 (260.8 x 187.5 um) |
-| Global route overflow, M7 bands | none, 17 bands free | 0, 17 bands | 0, 17 bands (G8) |
-| Detailed route, DRC, LVS, antennas | clean | pass (DRC on 99 of 494 windows, LVS by metal tracing) | R9 stalled at 3,145 violations; B2 not finished |
+| Global route overflow, M7 bands | none, 17 bands free | 0, 17 bands | 0, 17 bands (G9) |
+| Detailed route, DRC, LVS, antennas | clean | pass (DRC on 99 of 494 windows, LVS by metal tracing) | R9 stalled at 3,145 violations with SRAM pins between tracks; R10 (run B2) not finished |
 | Loop paths | positive slack at SS and FF | +21.1 ps setup (SS), +27.7 ps hold (FF), runs/loop_report.rst | not run |
 | Power, workload run | reported | 86.9 mW at TT | not run |
 | Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS | not run |
