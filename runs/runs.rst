@@ -711,6 +711,8 @@ Global route (run G9) had no overflow (19.32% of the resources in use) and
 after repair reached -3.4 ps setup at SS (-4.8 ps in all), +20.0 ps (SS)
 and +5.5 ps (FF) of hold with 212 more hold buffers, and 24,753 um2 of
 design area (52.7% of the core). Detailed route R10 then started, and its
-pin access printed no DRT-0418 warning. It had not finished when the
+pin access printed no DRT-0418 warning. Its first pass took 41 minutes and
+ended with 36,126 violations, most of them on M2 and M3 (run R8: 37,224;
+run R9: 43,167, with 1,700 more on M4 to M6). It had not finished when the
 session closed, so this record has no routed figures of the changed
 design, and no sign-off run of it was made.
