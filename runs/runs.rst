@@ -713,6 +713,6 @@ and +5.5 ps (FF) of hold with 212 more hold buffers, and 24,753 um2 of
 design area (52.7% of the core). Detailed route R10 then started, and its
 pin access printed no DRT-0418 warning. Its first pass took 41 minutes and
 ended with 36,126 violations, most of them on M2 and M3 (run R8: 37,224;
-run R9: 43,167, with 1,700 more on M4 to M6). It had not finished when the
+run R9: 43,167). It had not finished when the
 session closed, so this record has no routed figures of the changed
 design, and no sign-off run of it was made.
