@@ -189,6 +189,7 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/units.mk
 include flow/handoff.mk
+include flow/proofs.mk
 
 # The whole flow to GDS, then the views, the sign-off command in every
 # mode, corner and group, and the project's own checks. These steps read

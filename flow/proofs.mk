@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# proofs.mk    Formal proofs of surviving mutants
+# ---------------------------------------------------------------------------
+
+PROOF_DIR   := build/proofs
+PROOF_CASES := tests/cases/mutants
+PROOF_RUN   := bash scripts/mutant_proof.sh
+
+PROOF_NAMES     := softmax-slot-max-4 rope-word-clock-26
+PROOF_BAD_NAMES := softmax-slot-load-early-bad rope-word-falling-edge-bad
+
+SOFTMAX_PROOF := --sby tests/proofs/softmax_slot_max_4.sby rtl/vpu_softmax_state.sv tests/proofs/softmax_state_miter.sv
+ROPE_PROOF    := --sby tests/proofs/rope_word_clock_26.sby rtl/vpu_rope_slot.sv rtl/vpu_clock_gate.sv \
+                 tests/proofs/icg_model.sv tests/proofs/rope_slot_miter.sv
+
+RUN_softmax-slot-max-4 = $(PROOF_RUN) $(SOFTMAX_PROOF) --patch $(PROOF_CASES)/softmax_slot_max_4.patch
+RUN_rope-word-clock-26 = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_clock_26.patch
+
+# A mutant that is not equivalent must end in a counterexample
+RUN_softmax-slot-load-early-bad   = $(PROOF_RUN) $(SOFTMAX_PROOF) --patch $(PROOF_CASES)/softmax_slot_load_early_bad.patch
+CAUSE_softmax-slot-load-early-bad = ^MUTANT PROOF FAIL softmax_slot_load_early_bad: counterexample
+
+RUN_rope-word-falling-edge-bad    = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_falling_edge_bad.patch
+CAUSE_rope-word-falling-edge-bad  = ^MUTANT PROOF FAIL rope_word_falling_edge_bad: counterexample
+
+.PHONY: mutant-proofs mutant-proofs-bad $(PROOF_NAMES) $(PROOF_BAD_NAMES)
+$(PROOF_NAMES):
+	$(RUN_$@)
+
+# Every proof runs, so that one failure does not hide the others
+mutant-proofs:
+	@failed=""; \
+	$(foreach name,$(PROOF_NAMES),echo "==== $(name)"; $(RUN_$(name)) || failed="$$failed $(name)";) \
+	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi; \
+	echo "mutant proofs passed: $(PROOF_NAMES)"
+
+define expect_proof_failure
+echo "==== $(1)"; \
+mkdir -p $(PROOF_DIR); \
+if $(RUN_$(1)) > $(PROOF_DIR)/$(1).txt 2>&1; then \
+    cat $(PROOF_DIR)/$(1).txt; echo "$(1): the proof passed a mutant that is not equivalent"; false; \
+elif grep -Eq '$(CAUSE_$(1))' $(PROOF_DIR)/$(1).txt; then \
+    grep -E 'failed assertion|$(CAUSE_$(1))' $(PROOF_DIR)/$(1).txt; echo "$(1): failed as expected"; \
+else \
+    tail -20 $(PROOF_DIR)/$(1).txt; echo "$(1): failed, but not for the expected cause"; false; \
+fi
+endef
+
+$(PROOF_BAD_NAMES):
+	@$(call expect_proof_failure,$@)
+
+mutant-proofs-bad:
+	@failed=""; \
+	$(foreach name,$(PROOF_BAD_NAMES),{ $(call expect_proof_failure,$(name)); } || failed="$$failed $(name)";) \
+	if [ -n "$$failed" ]; then echo "failure cases not shown:$$failed"; exit 1; fi; \
+	echo "every failure case failed as expected: $(PROOF_BAD_NAMES)"
