@@ -7,7 +7,7 @@ PROOF_CASES := tests/cases/mutants
 PROOF_RUN   := bash scripts/mutant_proof.sh
 
 PROOF_NAMES     := softmax-slot-max-4 rope-word-clock-26
-PROOF_BAD_NAMES := softmax-slot-load-early-bad rope-word-falling-edge-bad
+PROOF_BAD_NAMES := softmax-slot-load-early-bad rope-word-enable-bad
 
 SOFTMAX_PROOF := --sby tests/proofs/softmax_slot_max_4.sby rtl/vpu_softmax_state.sv tests/proofs/softmax_state_miter.sv
 ROPE_PROOF    := --sby tests/proofs/rope_word_clock_26.sby rtl/vpu_rope_slot.sv rtl/vpu_clock_gate.sv \
@@ -20,8 +20,8 @@ RUN_rope-word-clock-26 = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_
 RUN_softmax-slot-load-early-bad   = $(PROOF_RUN) $(SOFTMAX_PROOF) --patch $(PROOF_CASES)/softmax_slot_load_early_bad.patch
 CAUSE_softmax-slot-load-early-bad = ^MUTANT PROOF FAIL softmax_slot_load_early_bad: counterexample
 
-RUN_rope-word-falling-edge-bad    = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_falling_edge_bad.patch
-CAUSE_rope-word-falling-edge-bad  = ^MUTANT PROOF FAIL rope_word_falling_edge_bad: counterexample
+RUN_rope-word-enable-bad    = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_enable_bad.patch
+CAUSE_rope-word-enable-bad  = ^MUTANT PROOF FAIL rope_word_enable_bad: counterexample
 
 .PHONY: mutant-proofs mutant-proofs-bad $(PROOF_NAMES) $(PROOF_BAD_NAMES)
 $(PROOF_NAMES):
