@@ -390,25 +390,25 @@ The following are not checked by these runs.
 
 The mutation run of the sign-off command left seven survivors, which were
 each read against the RTL to find what they change at the ports. Three are
-now caught by stimulus added for them, three cannot change any port, and one
-changes only a cycle that the specification does not fix. The run therefore
-leaves four survivors.
+now caught by stimulus added for them. Three are proved equivalent by the
+formal proofs of section 5.1, and one changes only a cycle that the
+specification does not fix (section 5.2). The sign-off command's own proof
+left the three equivalent mutants undecided, and it does not read the proofs
+of this section, so its mutation run still counts four survivors.
 
 The survivors, their effect and their status are given below.
 
 ============================== ================================================== ===========
 Mutant                         Effect at the ports and cover                      Status
 ============================== ================================================== ===========
-``vpu_cdc_bridge``, reset and  ``write_data`` is also loaded while a transfer     equivalent
-phase terms of                 waits in a reset episode, but only while
+``vpu_cdc_bridge``, reset and  ``write_data`` is also loaded while a transfer     proved
+phase terms of                 waits in a reset episode, but only while           equivalent
 ``fabric_start`` stuck at 1    ``request`` is low. The request still rises only
                                in PHASE_RUN, where ``write_data`` is loaded
-                               again, and a fabric reset clears ``host_valid``
-                               as it drops the request. The core half therefore
-                               always takes the value loaded as the request
-                               rose.
-``vpu_softmax_state``,         ``read_index`` changes only when a SOFTMAX is      equivalent
-``arriving_index[1]`` read as  admitted, and none is admitted while a
+                               again, so the core half always takes the value
+                               loaded as the request rose.
+``vpu_softmax_state``,         ``read_index`` changes only when a SOFTMAX is      proved
+``arriving_index[1]`` read as  admitted, and none is admitted while a             equivalent
 ``arriving_index[0]`` for      statistics read is pending, so both stages hold
 ``slot_max``                   the same index whenever read data arrives.
 ``vpu_scalar_multiplier``,     Every product is off by 2^15. With the usual       caught by
@@ -417,12 +417,11 @@ inverted                       other products are shifted right by 30 or 31, so
                                the error is truncated away. Run 1 adds rows
                                under zero EPSILON with INVLEN of 1 to 40,000,
                                which keep the mean product small.
-``vpu_clock_gate``, clock of   The word loads on the falling edge before the      equivalent
-the gate of slot register      rising edge at which it would load, with the       without
-word 2 inverted                same enable and data. In that cycle the lane       delays
-                               takes the table data, and the next head to read
-                               the word does so at least three cycles later.
-                               ``scan_en`` is low in every run.
+``vpu_clock_gate``, clock of   The word loads on the falling edge before the      proved
+the gate of slot register      rising edge at which it would load, with the       equivalent
+word 2 inverted                same enable and data. In that cycle the lanes      with
+                               take the table data, not the register.             ``scan_en``
+                                                                                  low
 ``vpu_sequencer``,             With three descriptors admitted, a ROPE_ADVANCE    caught by
 ``rope_on_head_slot`` after    starts while the ROPE at position 0 or 1 still     run 2
 position 1 inverted            reads its slot. Run 2 adds a case in which the
@@ -430,14 +429,12 @@ position 1 inverted            reads its slot. Run 2 adds a case in which the
                                advance while the first pauses on held words, so
                                the advance can rewrite the slot before that
                                head reads it.
-``vpu_sequencer``,             After a LOAD_GAIN whose last word waits in the     survives
-``store_valid`` left out of    store register while AHB-Lite holds the gain
-``drained``                    store, the next descriptor of another kind is
-                               admitted that many cycles earlier. An RMSNORM
-                               beat still waits for the register, and ROPE and
-                               SOFTMAX do not use it, so only the cycle in which
-                               ``in_ready`` rises changes. The specification
-                               gives no cycle for it, and no test is added.
+``vpu_sequencer``,             After a LOAD_GAIN, the next descriptor of another  survives
+``store_valid`` left out of    kind is admitted while the last gain word still
+``drained``                    waits in the store register, one cycle earlier
+                               than in the RTL or more while AHB-Lite holds the
+                               gain store. Only the cycles in which ``in_ready``
+                               and ``desc_ready`` rise change (section 5.2).
 ``vpu_sequencer``,             RMSNORM, LOAD_GAIN and SOFTMAX wait for a running  caught by
 ``~head_kind[KIND_ROPE]``      ROPE_ADVANCE whose slot equals their unused bits   run 11
 stuck at 0 in ``admit``        23:20. Run 11 adds new SOFTMAX splits behind an
@@ -445,5 +442,108 @@ stuck at 0 in ``admit``        23:20. Run 11 adds new SOFTMAX splits behind an
                                them to follow without a gap (section 2.3).
 ============================== ================================================== ===========
 
-The equivalent entries are argued from the RTL. The sign-off command left them
-undecided and did not prove them.
+5.1 Equivalence proofs
+----------------------
+
+Each proof compares one module as written with a mutated copy of it in a
+miter. Both copies share every input, and every output of the two is
+compared in every cycle. The copy is made when the proof runs, by applying a
+patch from ``tests/cases/mutants`` to the RTL file, so a change to the RTL
+that the patch no longer fits stops the proof. Every flip-flop and latch of
+both copies starts at zero, as in the sign-off command's own proofs, and the
+resets are free inputs. The proofs run in SymbiYosys with ``make
+mutant-proofs``, which fails on a counterexample, on any verdict other than
+PASS and after 900 s without a verdict. The miters and their scripts are in
+``tests/proofs``.
+
+A proof holds only under the assumptions that its miter states. They are
+given below with the engine and the run time of each proof, from ``make
+mutant-proofs`` at commit 15c964c, where all three passed.
+
+=================== ============================================================ ==================
+Mutant              Assumptions                                                  Engine and time
+=================== ============================================================ ==================
+``fabric_start``    Each domain's inputs change only as its own clock rises.     k-induction
+                    The two clocks never rise together, and ``core_clk`` rises   (yices), depth 16,
+                    two or three times in every ``fabric_clk`` period, which     12 s
+                    holds for 1.0 GHz against 400 MHz at any phase.
+``slot_max`` index  A SOFTMAX is admitted only while ``admit_allowed`` is high.  PDR (ABC), 12 s
+                    The sequencer's ``softmax_allowed`` includes that signal.
+``vpu_clock_gate``  Each formal step is half a ``core_clk`` cycle, and the       PDR (ABC), 96 s
+clock inverted      inputs change only as ``core_clk`` rises. ``scan_en`` is
+                    low, as the sign-off configuration holds it. ``write`` is
+                    high only with ``from_table`` high, because the sequencer
+                    drives both from the same stage flop
+                    (``stage_rope_table[2]``).
+=================== ============================================================ ==================
+
+The bridge has two clocks, and the clock gate acts on both edges of one, so
+these two proofs convert every flop and latch to logic sampled in each formal
+step (``multiclock``). The clock gate is modelled by the function of the
+kit's ``ICGx1`` cell (a latch open while CLK is low, and CLK AND the latch),
+written out in ``tests/proofs/icg_model.sv``. Its outputs are compared in
+both halves of every cycle. The PDR engine gave no verdict on the bridge in
+ten minutes, so that proof uses k-induction. It adds lemmas that every
+register but ``write_data`` is equal in both copies, that neither phase
+register holds the unused code 3, and that ``write_data`` is equal while the
+request or either stage of its synchronizer is high.
+
+Each assumption on a signal was removed once to see that it is needed, in a
+bounded run outside the make target. Without the clock ratio, ``write_data``
+differs while the request is still in the core's synchronizer (step 6).
+Without the admission rule, ``slot_max`` takes the wrong entry and an output
+differs (step 4). Without the rule on ``write`` and ``from_table``, the word
+is read from the register half a cycle after the mutant has loaded it
+(step 1).
+
+The proofs would also pass on a miter that compares nothing, so ``make
+mutant-proofs-bad`` runs them on three mutants that are not equivalent and
+passes only when each ends in a counterexample. The cases and their first
+failing step at commit 15c964c are listed below. The bridge case fails on the
+``write_data`` lemma, and a bounded run with the output comparison alone
+showed ``access_write_data`` differ at step 9.
+
+===================================== ==================================================== ==========
+Patch                                 Mutation                                             Result
+===================================== ==================================================== ==========
+``bridge_write_data_held_bad.patch``  ``~request`` left out of ``fabric_start``, so        FAIL,
+                                      ``write_data`` is loaded again under a raised        step 8
+                                      request
+``softmax_slot_load_early_bad.patch`` the statistics are loaded on ``read_arriving[0]``,   FAIL,
+                                      one cycle before the read data                       step 3
+``rope_word_enable_bad.patch``        the gate of slot word 2 is enabled in every cycle    FAIL,
+                                                                                           step 2
+===================================== ==================================================== ==========
+
+5.2 Admission after LOAD_GAIN
+-----------------------------
+
+``drained`` lets a descriptor of a new kind start once no streamed
+descriptor is admitted, the control pipeline is empty, the row queue and
+pass 2 are idle and the store register holds no word. The mutant drops the last term. An RMSNORM row leaves the
+store register empty long before ``rows_idle`` rises, because pass 2 reads
+the row's last word after it has been written. The term therefore matters
+only after a LOAD_GAIN, whose last word waits in the register for one cycle,
+or longer while AHB-Lite holds the gain store. The mutant then admits the
+next descriptor of another kind in that cycle.
+
+That descriptor does not depend on the word. An RMSNORM still takes no beat
+until the register is free, and its pass 2 reads the gains many cycles
+later. ROPE and SOFTMAX do not use the gain store. AHB-Lite writes to GAIN
+stay refused while the word waits, because ``gain_user`` includes it, and
+STATUS BUSY includes it in both designs. The rules of the specification
+(Roraima-VPU vector unit specification, sections 3.2, 4 and 5) let a
+descriptor of a new kind start once the lanes, the tree and the accumulator
+are empty, which holds in both designs. The interface (Roraima-VPU
+interface, section 2) gives no cycle for ``in_ready`` or ``desc_ready``.
+No port behaviour that the documents fix is changed, so no test is added.
+
+This was checked by simulating the twelve runs of section 2 once on the RTL
+and once with the mutation applied by hand to a copy, recording every port in
+every cycle. Every run passed on both. The data out beats, scalar records
+and AHB-Lite responses (reads of STATUS aside) were the same in value and
+order in eleven runs, and the two designs differed only in the cycles in
+which ``in_ready`` and ``desc_ready`` rose. In the reset_core run, whose
+resets fall at fixed times, more traffic went through before each reset in
+the mutant, which passed 8 more data out beats in all, and the transfers that
+the resets cut differed. The run passed on both.
