@@ -194,7 +194,8 @@ include flow/proofs.mk
 # The whole flow to GDS, then the views, the sign-off command in every
 # mode, corner and group, and the project's own checks. These steps read
 # only the final stage's files, so they run side by side, each with its
-# own log. The IR map at the workload's activity and the hand-off views
+# own log, and so do the proofs of the surviving mutants, which read only
+# the RTL. The IR map at the workload's activity and the hand-off views
 # follow, since they read the sign-off run's power and reports. With
 # FLOW_RUN and SIGNOFF_RUN named, the generated tables of the integration
 # notes are written again from this build before the views check them.
@@ -204,7 +205,7 @@ include flow/proofs.mk
 # is counted as open, not passed, and the run ends in a failure only for a
 # step that failed without such a row. SIGNOFF_RECORD=--record writes the
 # run's figures to runs/signoff.csv.
-SIGNOFF_STEPS  := views signoff-run checks checks-bad
+SIGNOFF_STEPS  := views signoff-run checks checks-bad mutant-proofs mutant-proofs-bad
 SIGNOFF_AFTER   = ir-workload $(if $(FLOW_RUN),integration-doc) handoff
 SIGNOFF_RECORD ?=
 
