@@ -81,8 +81,13 @@ proc cell_slack {instance kind} {
     return $worst
 }
 
+# Port buffers are marked do not touch so that no repair removes them. A
+# Vt twin keeps the buffer, so the mark is lifted for the swap alone.
 proc swap_cell {inst twin} {
+    set kept [$inst isDoNotTouch]
+    if {$kept} { $inst setDoNotTouch 0 }
     $inst swapMaster [[ord::get_db] findMaster $twin]
+    if {$kept} { $inst setDoNotTouch 1 }
 }
 
 # Cells on a path (timing instances) with the delay of each stage
