@@ -17,10 +17,13 @@ channel, and connects them to the NoC routers, the matrix engine, the
 descriptor source and the AHB-Lite fabric. Its function and ports are given in
 the Roraima-VPU vector unit specification and in the Roraima-VPU interface.
 
-The figures in this document come from two runs. Run F12 is the final stage of
-the flow, which wrote the routed database, the DEF, the GDS and the netlist,
-and the views were written from it. Sign-off run SO2 is ``make signoff`` on
-that database, which ended in SIGNOFF PASS. The tables marked in the source as
+The figures in this document come from two runs. Run F13 is the final stage of
+the clean build B2, which wrote the routed database, the DEF, the GDS and the
+netlist, and the views were written from it. Sign-off run SO3 is ``make
+signoff`` on that database. It ended in SIGNOFF FAIL on two checks, so the
+block and these views are not signed off. Five register clock pins of the rope
+slot read 72.2 ps of clock slew at TT against the limit of 60 ps, and one
+shift-mode hold path from ``scan_in[7]`` misses by 2.1 ps at FF. The tables marked in the source as
 generated are written from the build folder by scripts/integration_tables.py
 (``make integration-doc FLOW_RUN=... SIGNOFF_RUN=...``), which refuses reports
 that belong to another database. The few figures typed by hand name their run.
@@ -58,8 +61,11 @@ The SDC files are written by OpenSTA from the final database and its SPEF.
 Their port delays refer to the clock pin of the register whose arrival is
 nearest the mean at SS and FF together (section 5), so they serve timing of
 the block itself, with its netlist and SPEF. The sign-off chooses that
-register again at each corner, and on the database of run F12 the two choices
-were less than 0.7 ps apart at either corner. The top level times the block
+register again at each corner. On the database of run F12 (the previous
+netlist) the two choices were less than 0.7 ps apart at either corner. On
+run F13 the flow's and the sign-off's references in shift mode at FF were
+clocked 3.0 ps apart (179.3 and 182.3 ps), which was not measured for the
+views' own choice. The top level times the block
 through its Liberty models, which are written from the functional mode.
 
 2 Outline and pins
@@ -68,17 +74,17 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F12, sign-off run SO2
+.. begin generated outline: run F13, sign-off run SO3
 
-The outline of the final DEF of run F12 is given below. Positions in this
+The outline of the final DEF of run F13 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
 unrotated (R0).
 
 =========== =========================================================
 Item        Value
 =========== =========================================================
-Die         258.174 x 185.760 um
-Core        253.854 x 181.440 um, lower-left corner at (2.160, 2.160)
+Die         260.766 x 187.650 um
+Core        256.446 x 183.330 um, lower-left corner at (2.160, 2.160)
 Core margin 2.160 um on each side
 Signal pins 487, 294 on M4 (west and east) and 193 on M5 (south)
 Supply pins VDD (12 straps on M9) and VSS (12 straps on M9)
@@ -94,34 +100,34 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F12, sign-off run SO2
+.. begin generated pins: run F13, sign-off run SO3
 
-The pins of the final DEF of run F12 are listed below by edge, one row for
+The pins of the final DEF of run F13 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
 and east edges and in x on the south and north edges, and a bus gives the span
 of its bits.
 
 The west edge holds the following ports on M4.
 
-======== === ==== ================
+======== === ==== =================
 Port     Dir Bits Position (um)
-======== === ==== ================
-in_data  in  128  63.084 to 97.644
-in_ready out 1    157.356
-in_valid in  1    157.548
-======== === ==== ================
+======== === ==== =================
+in_data  in  128  68.268 to 103.596
+in_ready out 1    144.876
+in_valid in  1    154.092
+======== === ==== =================
 
 The east edge holds the following ports on M4.
 
 ========== === ==== ================
 Port       Dir Bits Position (um)
 ========== === ==== ================
-scal_data  out 32   4.332 to 79.788
-out_data   out 128  10.860 to 44.460
-out_valid  out 1    46.380
-out_ready  in  1    47.916
-scal_ready in  1    79.980
-scal_valid out 1    80.556
+scal_data  out 32   4.332 to 89.196
+out_data   out 128  11.244 to 43.500
+out_ready  in  1    45.036
+out_valid  out 1    45.228
+scal_ready in  1    86.892
+scal_valid out 1    88.236
 ========== === ==== ================
 
 The south edge holds the following ports on M5.
@@ -130,25 +136,25 @@ The south edge holds the following ports on M5.
 Port          Dir Bits Position (um)
 ============= === ==== ==================
 scan_in       in  16   5.292 to 8.172
-scan_en       in  1    9.900
-scan_out      out 16   53.868 to 56.748
-desc_data     in  64   62.124 to 139.308
-desc_valid    in  1    127.596
-desc_ready    out 1    127.788
-core_clk      in  1    144.684
-fabric_clk    in  1    144.876
-core_rst_n    in  1    160.044
-ahb_hwdata    in  32   165.420 to 200.172
-ahb_hrdata    out 32   165.612 to 204.204
-ahb_htrans    in  2    173.292 to 200.748
-ahb_haddr     in  16   185.580 to 201.708
-ahb_hwrite    in  1    196.140
-ahb_hsize     in  3    199.980 to 202.092
-ahb_hsel      in  1    200.940
-ahb_hready    in  1    201.132
-ahb_hreadyout out 1    201.900
-ahb_hresetn   in  1    202.284
-ahb_hresp     out 1    203.244
+scan_en       in  1    10.284
+scan_out      out 16   54.444 to 57.324
+desc_data     in  64   62.700 to 140.652
+desc_valid    in  1    128.940
+desc_ready    out 1    129.132
+core_clk      in  1    146.220
+fabric_clk    in  1    146.412
+core_rst_n    in  1    161.580
+ahb_hrdata    out 32   166.956 to 201.900
+ahb_hwdata    in  32   167.724 to 198.828
+ahb_htrans    in  2    175.980 to 222.252
+ahb_haddr     in  16   181.932 to 223.404
+ahb_hwrite    in  1    186.156
+ahb_hsize     in  3    221.676 to 222.828
+ahb_hsel      in  1    222.060
+ahb_hready    in  1    222.444
+ahb_hreadyout out 1    223.020
+ahb_hresetn   in  1    223.596
+ahb_hresp     out 1    223.788
 ============= === ==== ==================
 
 Each signal pin is a rectangle of 0.084 x 0.024 um on M4 and 0.024 x 0.084 um
@@ -172,9 +178,9 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F12, sign-off run SO2
+.. begin generated bands: run F13, sign-off run SO3
 
-The final DEF of run F12 holds the following routing blockages on M7, each the
+The final DEF of run F13 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
 open and obstructs the rest of M7.
 
@@ -182,14 +188,14 @@ open and obstructs the rest of M7.
 Item                   Value
 ====================== =========================
 Bands                  17
-Width                  5.056 um, 79 tracks
-Pitch                  15.168 um, 237 tracks
-First band             x = 5.168 to 10.224 um
-Last band              x = 247.856 to 252.912 um
-M7 tracks in the bands 1,343 of 4,034 (33.3%)
+Width                  5.120 um, 80 tracks
+Pitch                  15.360 um, 240 tracks
+First band             x = 4.912 to 10.032 um
+Last band              x = 250.672 to 255.792 um
+M7 tracks in the bands 1,360 of 4,074 (33.4%)
 ====================== =========================
 
-Band k, for k = 0 to 16, spans x = 5.168 + 15.168k to 10.224 + 15.168k um. The
+Band k, for k = 0 to 16, spans x = 4.912 + 15.360k to 10.032 + 15.360k um. The
 M7 tracks lie at x = 0.016 + 0.064n um.
 
 .. end generated bands
@@ -210,15 +216,15 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F12, sign-off run SO2
+.. begin generated supply: run F13, sign-off run SO3
 
-The supply pins of the final DEF of run F12 are the vertical straps below.
+The supply pins of the final DEF of run F13 are the vertical straps below.
 
 === ===== ====== ========== ========== ================= ================
 Net Layer Straps Width (um) Pitch (um) Centres x (um)    Span y (um)
 === ===== ====== ========== ========== ================= ================
-VDD M9    12     1.600      21.600     18.360 to 255.960 2.151 to 183.609
-VSS M9    12     1.600      21.600     7.560 to 245.160  1.217 to 183.609
+VDD M9    12     1.600      21.600     18.360 to 255.960 2.151 to 185.499
+VSS M9    12     1.600      21.600     7.560 to 245.160  1.217 to 185.499
 === ===== ====== ========== ========== ================= ================
 
 .. end generated supply
@@ -246,33 +252,33 @@ fabric_clk   400 MHz       100 MHz     AHB-Lite slave and the fabric half of the
 The two clocks are asynchronous to each other. The block crosses between them
 in its own bridge, so the top level needs no relation between them.
 
-.. begin generated clocks: run F12, sign-off run SO2
+.. begin generated clocks: run F13, sign-off run SO3
 
-The port skew check of run F12 measured the clock arrival at the port
+The port skew check of run F13 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
 as given below.
 
 =========== ========== ========= ============== ==============
 Interface   Clock      Registers SS (ps)        FF (ps)
 =========== ========== ========= ============== ==============
-data_in     core_clk   270       268.7 to 323.2 184.9 to 216.6
-data_out    core_clk   151       277.6 to 284.1 191.3 to 197.0
-scalar_out  core_clk   532       269.9 to 282.4 186.1 to 194.3
-descriptors core_clk   260       276.6 to 282.2 191.6 to 196.5
-ahb         fabric_clk 90        82.3 to 85.9   53.2 to 56.7
+data_in     core_clk   270       266.8 to 327.0 182.6 to 220.0
+data_out    core_clk   151       271.3 to 279.7 187.1 to 193.9
+scalar_out  core_clk   532       273.5 to 282.3 187.6 to 194.9
+descriptors core_clk   260       277.4 to 285.5 192.4 to 199.4
+ahb         fabric_clk 90        82.9 to 89.2   52.9 to 59.8
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run SO2 gives below.
+clock, which sign-off run SO3 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-core_clk   287.4   227.9   195.6
-fabric_clk 84.1    65.3    54.8
+core_clk   287.0   227.4   195.1
+fabric_clk 86.0    67.0    56.5
 ========== ======= ======= =======
 
-The Liberty models of run F12 give the least and the greatest clock latency
+The Liberty models of run F13 give the least and the greatest clock latency
 inside the block below, for the rising edge at the clock pin
 (min_clock_tree_path and max_clock_tree_path). A top-level clock tree takes
 them as the insertion delay of the block.
@@ -280,12 +286,12 @@ them as the insertion delay of the block.
 ========== =========== =========== =========== ===========
 Clock      SS min (ps) SS max (ps) FF min (ps) FF max (ps)
 ========== =========== =========== =========== ===========
-core_clk   248.0       370.6       165.0       269.0
-fabric_clk 72.3        79.3        48.4        53.8
+core_clk   245.1       371.8       162.6       284.3
+fabric_clk 73.1        82.9        48.3        57.1
 ========== =========== =========== =========== ===========
 
-The data_in port registers reach up to 35.8 ps from the mean at SS and 21.0 ps
-at FF (run F12), which is set by the registers that are clocked late on
+The data_in port registers reach up to 40.0 ps from the mean at SS and 24.9 ps
+at FF (run F13), which is set by the registers that are clocked late on
 purpose.
 
 .. end generated clocks
@@ -370,9 +376,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F12, sign-off run SO2
+.. begin generated ir: run F13, sign-off run SO3
 
-Sign-off run SO2 gives the static drop below at the workload's activity (86.9
+Sign-off run SO3 gives the static drop below at the workload's activity (86.8
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -380,8 +386,8 @@ together, so the top level may lose what the block leaves.
 ==== =============== ================== =====================
 Rail Block           Worst at (um)      Left to the top level
 ==== =============== ================== =====================
-VDD  0.52% (3.65 mV) (7.668, 134.730)   1.48% (10.35 mV)
-VSS  0.48% (3.34 mV) (149.958, 136.620) 1.52% (10.66 mV)
+VDD  0.57% (4.01 mV) (126.360, 140.130) 1.43% (9.99 mV)
+VSS  0.46% (3.25 mV) (146.610, 176.040) 1.54% (10.75 mV)
 ==== =============== ================== =====================
 
 .. end generated ir
@@ -392,10 +398,12 @@ without cell delays, so glitch power is left out. The figures are estimates
 for that reason. The map of the drop at the same activity is
 roraima_vpu_ir.png.
 
-The flow's own analysis, at SS and 0.63 V with OpenROAD's default activity
-(223 mW), gives 2.06% on VDD and 2.05% on VSS (run F12). That activity is well
-above the workload's, and at it the block alone would exceed the limit. It
-stands as an open item of the block.
+The map comes from the flow's own analysis at SS and 0.63 V with the
+workload's power of each instance (``make ir-workload``), which gave 0.67% on
+VDD and 0.51% on VSS on run F13. The same analysis with OpenROAD's default
+activity (223 mW), well above the workload's, gave 2.06% and 2.05% on run F12
+of the previous netlist. It was not run on F13, and it stands only as a
+margin figure.
 
 8 Scan
 ======
@@ -407,21 +415,21 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F12, sign-off run SO2
+.. begin generated scan: run F13, sign-off run SO3
 
-The scan shift check of run F12 traced the chains of the final netlist as
+The scan shift check of run F13 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs
 from QN to SI.
 
-============================ ========== ===== =============
-Chains                       Clock      Flops scan_out
-============================ ========== ===== =============
-0, 1, 3, 5, 6, 8, 10, 11, 13 core_clk   914   as shifted in
-2, 4, 7, 9, 12, 14           core_clk   915   inverted
-15                           fabric_clk 100   as shifted in
-============================ ========== ===== =============
+================================ ========== ===== =============
+Chains                           Clock      Flops scan_out
+================================ ========== ===== =============
+0, 3, 6, 9, 12                   core_clk   914   as shifted in
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14 core_clk   915   inverted
+15                               fabric_clk 100   as shifted in
+================================ ========== ===== =============
 
-In all 13,816 flops are stitched, and 256 bits passed through each chain in
+In all 13,820 flops are stitched, and 256 bits passed through each chain in
 the shift simulation.
 
 .. end generated scan
@@ -436,7 +444,7 @@ out.
   derate their arcs by 10%, and every path through an SRAM, in the sign-off
   and in the Liberty models, is an estimate.
 - Liberty models exist for SS and FF, in the functional mode only. The
-  typical corner was timed by the sign-off (run SO2) but has no model, and
+  typical corner was timed by the sign-off (run SO3) but has no model, and
   the scan shift mode is delivered as its SDC.
 - OpenSTA disables the clock arcs of the kit's ICG cells once their SE pin
   is held at 1. A shift-mode run with the kit's Liberty therefore leaves the
@@ -446,11 +454,11 @@ out.
   unconstrained.
 - The kit has one set of extraction rules, so the SS and FF SPEF files carry
   the same parasitics, and only the cells differ between the corners.
-- DRC ran the kit's deck on 99 of the die's 494 windows (run SO2). The SRAMs
+- DRC ran the kit's deck on 103 of the die's 513 windows (run SO3). The SRAMs
   have no layout in the kit and are black boxes in DRC, in LVS and in the GDS,
   where they are empty cells that the chip team must fill.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
-  pins of the cells, with no device extracted (run SO2).
+  pins of the cells, with no device extracted (run SO3).
 - The kit has no antenna rules, so antennas were not checked.
 - The IR analysis is static. Dynamic drop, electromigration and crosstalk were
   not analysed.

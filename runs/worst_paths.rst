@@ -1,84 +1,108 @@
 ..
    ---------------------------------------------------------------------------
-   worst_paths.rst    Worst setup and hold paths of sign-off run SO2
+   worst_paths.rst    Worst setup and hold paths of sign-off run SO3
    ---------------------------------------------------------------------------
 
 =====================================
-Worst paths of sign-off run SO2
+Worst paths of sign-off run SO3
 =====================================
 
-Excerpts of the timing reports of ``signoff run`` in run SO2 (runs.rst
-section 9), from build/signoff/roraima_vpu/timing/MODE/CORNER of that run.
-Times are in ns, capacitances in fF.
+Excerpts of the timing reports of ``signoff run`` in run SO3 (runs.rst
+section 13), from build/signoff/roraima_vpu/timing/MODE/CORNER of that run,
+on the routed database of run F13. Times are in ns, capacitances in fF. The
+worst slack of each mode and corner, the least over each report's paths, is
+given below.
+
+===== ======= ============== =============
+Mode  Corner  Setup (ps)     Hold (ps)
+===== ======= ============== =============
+func  SS      +11.3          +22.9
+func  TT      +141.6         +16.3
+func  FF      +184.6         +3.7
+shift SS      +639.5         +18.3
+shift TT      +719.2         +6.2
+shift FF      +762.2         -2.1
+===== ======= ============== =============
 
 1 Setup, func mode, SS
 ======================
 
-Worst setup path, +8.4 ps. The launch clock reaches
-``u_host.u_csr.mem_req_reg`` at 297.7 ps and the capture clock reaches
-``u_sequencer.store_data[118]_reg`` at 1,247.8 ps (247.8 ps latency), so the
-path has 50 ps less than its period. The data part::
+Worst setup path, +11.3 ps, from ``u_scalar_unit.u_multiplier.product[35]_reg``
+(clock at 357.0 ps) to ``u_scalar_unit.u_rsqrt.ring_radicand[15]_reg``
+(clock at 1,266.7 ps). The path of SO2 through the host request register is
+gone, since each store group now has its own copy (commit 98cbf35). The data
+part::
 
-                       0.0159    0.0004    0.2977 ^ u_host.u_csr.mem_req_reg/CLK (SDFHx1_ASAP7_75t_L)
-        9    7.5015    0.0831    0.0982    0.3959 v u_host.u_csr.mem_req_reg/QN (SDFHx1_ASAP7_75t_L)
-        5    6.6407    0.0988    0.0718    0.4677 ^ _105325_/Y (NAND2x1_ASAP7_75t_L)
-        5    7.3230    0.0972    0.0719    0.5396 ^ _105326_/Y (AND3x1_ASAP7_75t_L)
-        2    1.4825    0.0542    0.0410    0.5806 v _105328_/Y (NOR3x1_ASAP7_75t_L)
-        2    1.3507    0.0169    0.0317    0.6123 v _135234_/Y (AND4x1_ASAP7_75t_L)
-        2    2.0919    0.0256    0.0335    0.6458 v _137149_/Y (AO21x1_ASAP7_75t_L)
-        2    1.4968    0.0198    0.0320    0.6779 v _137164_/Y (AO21x1_ASAP7_75t_L)
-        2    1.3157    0.0216    0.0389    0.7167 v _137165_/Y (OR3x1_ASAP7_75t_L)
-        4    4.0883    0.0243    0.0345    0.7512 v _137166_/Y (AND2x2_ASAP7_75t_L)
-        1   12.2051    0.0614    0.0489    0.8001 v place8306/Y (BUFx2_ASAP7_75t_L)
-       57   67.1182    0.1142    0.0535    0.8535 v place8305/Y (BUFx6f_ASAP7_75t_L)
-       51   49.4605    0.0955    0.1719    1.0255 v place8304/Y (BUFx6f_ASAP7_75t_L)
-       39   34.7752    0.1038    0.1026    1.1281 v place8303/Y (BUFx3_ASAP7_75t_SL)
-        1    0.7077    0.0349    0.0431    1.1712 ^ _138621_/Y (NAND2x1_ASAP7_75t_L)
-        1    0.6566    0.0173    0.0275    1.1987 ^ _138622_/Y (OA21x2_ASAP7_75t_L)
-                       0.0173    0.0001    1.1988 ^ u_sequencer.store_data[118]_reg/D (SDFHx1_ASAP7_75t_L)
-                                           1.1988   data arrival time
+        3    2.3260    0.0400    0.0726    0.4296 v u_scalar_unit.u_multiplier.product[35]_reg/QN (SDFHx1_ASAP7_75t_L)
+       13   18.8924    0.0820    0.0534    0.4829 v place11179/Y (BUFx2_ASAP7_75t_SL)
+        6    6.7280    0.0627    0.0570    0.5400 ^ _108682_/Y (INVx2_ASAP7_75t_L)
+        1    0.5833    0.0154    0.0280    0.5680 ^ _108683_/Y (AO21x1_ASAP7_75t_L)
+        1    0.6957    0.0163    0.0221    0.5901 ^ _108685_/Y (AO21x1_ASAP7_75t_L)
+        1    0.9821    0.0203    0.0241    0.6142 ^ _108687_/Y (AO21x1_ASAP7_75t_L)
+        1    0.7250    0.0172    0.0237    0.6379 ^ _108689_/Y (AO21x1_ASAP7_75t_L)
+        1    0.6778    0.0163    0.0225    0.6604 ^ _108691_/Y (AO21x1_ASAP7_75t_L)
+        1    1.9774    0.0305    0.0297    0.6901 ^ _108694_/Y (AO21x1_ASAP7_75t_L)
+        3    2.4977    0.0397    0.0466    0.7367 ^ _108727_/Y (AO221x1_ASAP7_75t_L)
+        2    4.9151    0.0999    0.0533    0.7900 v _108740_/Y (AOI221x1_ASAP7_75t_L)
+       73   58.6404    0.0909    0.0483    0.8383 v place8698/Y (BUFx6f_ASAP7_75t_SL)
+        2    1.2567    0.0293    0.1450    0.9833 v _109214_/Y (OA211x2_ASAP7_75t_SL)
+        2    1.0689    0.0207    0.0388    1.0222 v _109313_/Y (OR3x1_ASAP7_75t_L)
+        1    0.7600    0.0235    0.0445    1.0666 v _109410_/Y (OA211x2_ASAP7_75t_L)
+        1    0.7116    0.0159    0.0132    1.0798 ^ _109411_/Y (INVx1_ASAP7_75t_L)
+        2    2.3131    0.0259    0.0298    1.1096 ^ _109412_/Y (OA21x2_ASAP7_75t_L)
+        1    0.6518    0.0178    0.0320    1.1417 ^ _109415_/Y (OA211x2_ASAP7_75t_L)
+        1    0.4377    0.0093    0.0086    1.1503 v _109416_/Y (INVx1_ASAP7_75t_L)
+        1    0.9497    0.0214    0.0418    1.1921 v _109417_/Y (OA211x2_ASAP7_75t_L)
+        1    0.7793    0.0163    0.0280    1.2201 v _109418_/Y (AO21x1_ASAP7_75t_L)
+                       0.0163    0.0001    1.2202 v u_scalar_unit.u_rsqrt.ring_radicand[15]_reg/D (SDFHx1_ASAP7_75t_L)
+                                           1.2202   data arrival time
 
-The request bit of the CSR block reaches the store-data registers through
-a chain of repair buffers with 57, 51 and 39 loads, of which ``place8303``
-is SLVT. Capture side: clock uncertainty -30.0 ps, reconvergence pessimism
-+14.2 ps, setup time -24.9 ps.
+2 Hold, shift mode, FF
+======================
 
-2 Hold, func mode, FF
+The one hold miss, -2.1 ps, runs from ``scan_in[7]`` through its port
+buffer, which the ECO made RVT, to the first flop of chain 7. The input
+delay counts from the clock arrival of the reference register
+(``u_scalar_unit.u_multiplier.operand_a[5]_reg``, 182.3 ps). The data
+part and the capture clock's last stage::
+
+                                 0.0000    0.1823 v input external delay
+        1    0.8874    0.0056    0.0014    0.1837 v scan_in[7] (in)
+        1   13.3697    0.0221    0.0213    0.2050 v port_buffer_26211960/Y (BUFx4_ASAP7_75t_R)
+                       0.0570    0.0159    0.2209 v u_desc_queue.entry_data[1][57]_reg/SI (SDFHx1_ASAP7_75t_L)
+                                           0.2209   data arrival time
+       11    7.8352    0.0109    0.0200    0.2115 ^ clkbuf_leaf_842_core_clk_root_regs/Y (BUFx8_ASAP7_75t_SL)
+                       0.0112    0.0010    0.2124 ^ u_desc_queue.entry_data[1][57]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2204   clock uncertainty
+                                 0.0000    0.2204   clock reconvergence pessimism
+                                 0.0026    0.2230   library hold time
+                                           0.2230   data required time
+   -------------------------------------------------------------------------------------
+                                           0.2230   data required time
+                                          -0.2209   data arrival time
+   -------------------------------------------------------------------------------------
+                                          -0.0021   slack (VIOLATED)
+
+3 Hold, func mode, FF
 =====================
 
-Worst hold path, +1.5 ps, a scan link from one rope word register to the
-next, clocked through two different rope-word clock gates. The same path is
-the worst in shift mode::
+Worst hold path in func mode, +3.7 ps, from the host's write data register
+to a write data pin of the rope table SRAM, whose clock comes from its own
+macro buffer. The data part and the capture clock's last stage::
 
-   Startpoint: u_rope_slot.g_word[13].value[125]_reg
-               (rising edge-triggered flip-flop clocked by core_clk)
-   Endpoint: u_rope_slot.g_word[4].value[120]_reg
-             (rising edge-triggered flip-flop clocked by core_clk)
-   Path Group: core_clk
-   Path Type: min
-   ...
-        2    1.5764    0.0158    0.0316    0.2168 v u_rope_slot.g_word[13].value[125]_reg/QN (SDFHx1_ASAP7_75t_L)
-                       0.0159    0.0003    0.2170 v u_rope_slot.g_word[4].value[120]_reg/SI (SDFHx1_ASAP7_75t_L)
-                                           0.2170   data arrival time
-                                 0.0000    0.0000   clock core_clk (rise edge)
-                                 0.0000    0.0000   clock source latency
-        1    1.6367    0.0082    0.0029    0.0029 ^ core_clk (in)
-        2   15.3171    0.0090    0.0143    0.0172 ^ clkbuf_port_core_clk/Y (BUFx12_ASAP7_75t_SL)
-        2    6.6196    0.0129    0.0419    0.0591 ^ clkbuf_0_core_clk_root/Y (BUFx12_ASAP7_75t_SL)
-        2    5.8217    0.0093    0.0166    0.0757 ^ clkbuf_1_1__f_core_clk_root/Y (BUFx12_ASAP7_75t_SL)
-        2    3.7327    0.0084    0.0160    0.0917 ^ delaybuf_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
-        4    9.8666    0.0119    0.0176    0.1093 ^ clkbuf_leaf_1_core_clk_root/Y (BUFx8_ASAP7_75t_SL)
-        1    9.5445    0.0223    0.0166    0.1258 ^ u_rope_slot.u_word_clock_gate[4].u_cell/GCLK (ICGx3_ASAP7_75t_L)
-        4   16.4620    0.0153    0.0285    0.1544 ^ clkbuf_0_u_rope_slot.u_word_clock_gate[4].gated_clk/Y (BUFx12_ASAP7_75t_SL)
-        4   14.1407    0.0135    0.0236    0.1780 ^ clkbuf_2_3_0_u_rope_slot.u_word_clock_gate[4].gated_clk/Y (BUFx12_ASAP7_75t_SL)
-        8   21.6109    0.0131    0.0205    0.1985 ^ clkbuf_4_13__f_u_rope_slot.u_word_clock_gate[4].gated_clk/Y (BUFx12_ASAP7_75t_SL)
-                       0.0450    0.0142    0.2127 ^ u_rope_slot.g_word[4].value[120]_reg/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.2207   clock uncertainty
-                                -0.0136    0.2071   clock reconvergence pessimism
-                                 0.0084    0.2155   library hold time
-                                           0.2155   data required time
+        4    3.2710    0.0253    0.0362    0.2241 ^ u_host.u_csr.mem_write_data[114]_reg/QN (SDFHx1_ASAP7_75t_L)
+        1    0.8736    0.0064    0.0125    0.2366 ^ _124456_/Y (AND2x2_ASAP7_75t_L)
+        1    5.5780    0.0222    0.0113    0.2479 v _124457_/Y (AOI21x1_ASAP7_75t_L)
+                       0.0168    0.0009    0.2488 v u_rope_table.u_macro/wd_in[114] (fakeram_256x128)
+                                           0.2488   data arrival time
+        1   26.0600    0.0259    0.0388    0.1983 ^ clkbuf_macro_3/Y (BUFx8_ASAP7_75t_SL)
+                       0.0263    0.0082    0.2065 ^ u_rope_table.u_macro/clk (fakeram_256x128)
+                                 0.0080    0.2145   clock uncertainty
+                                -0.0194    0.1952   clock reconvergence pessimism
+                                 0.0500    0.2452   library hold time
+                                           0.2452   data required time
    -------------------------------------------------------------------------------------
-                                           0.2155   data required time
-                                          -0.2170   data arrival time
+                                           0.2452   data required time
+                                          -0.2488   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0015   slack (MET)
+                                           0.0037   slack (MET)

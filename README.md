@@ -10,8 +10,8 @@ is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F12 (the previous netlist), drawn by the final stage
-without the supply grid. The nine SRAM macros stand along the north edge with
+The routed block of run F13, drawn by the final stage without the supply
+grid. The nine SRAM macros stand along the north edge with
 the logic below them, and the reserved M7 bands run north to south.
 
 ## 1 Documents
@@ -26,8 +26,8 @@ The design is described by the following documents.
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
-| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the database of sign-off run SO2 |
-| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO2 |
+| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F13 (sign-off run SO3) |
+| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO3 |
 | runs/own_checks.rst | The project's own checks and their failure cases |
 
 ## 2 Tools
@@ -41,6 +41,7 @@ The project needs the following tools on the PATH.
 | OpenROAD | floorplan to routing, extraction, IR map and views, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` |
 | KLayout | GDS and layout pictures |
 | Icarus Verilog, Verilator | four-state run, scan shift simulation and the loop run's failure cases |
+| SymbiYosys with Yices and ABC | proofs of the equivalent surviving mutants |
 | Python 3 with pytest | the reference model and report scripts |
 
 Only SIGNOFF PASS from `signoff` is signed off.
@@ -58,10 +59,11 @@ together with a run of that check on a bad input that must fail.
 | `make ci` | the CI checks above |
 | `make place` | synthesis to detailed placement in build/roraima_vpu |
 | `make final` | clock tree, routing, ECO and final stages, to the GDS |
-| `make signoff` | the whole flow from RTL to GDS, then side by side the views, `signoff run` and the project's own checks with their failure cases, and after them the IR map at the workload's activity and the hand-off views; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv, and `FLOW_RUN` and `SIGNOFF_RUN` rewrite the generated tables of the integration notes |
+| `make signoff` | the whole flow from RTL to GDS, then side by side the views, `signoff run`, the project's own checks with their failure cases and the mutant proofs, and after them the IR map at the workload's activity and the hand-off views; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv, and `FLOW_RUN` and `SIGNOFF_RUN` rewrite the generated tables of the integration notes |
 | `make handoff` | the hand-off views below, checked against the build |
 | `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run` |
 | `make units` | the table of cells, flops and area by unit in the specification |
+| `make mutant-proofs` | the formal proofs of the three equivalent surviving mutants; `make mutant-proofs-bad` runs them on mutants that are not equivalent, which must fail |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
@@ -90,48 +92,59 @@ not committed.
 
 ## 4 Results
 
-The design changed after sign-off run SO2: the RTL has four copies of the
-host request for the store register (commit 98cbf35), and each structural
-fix of that run's ECO now sits at its own stage (commits 8d0ed90 to
-4d26c13, runs.rst sections 11 and 12). The changed design has not yet been
-routed to the end or signed off. Its first clean build (runs S2 to R9)
-reached global route with every target there met or nearly met, and its
-detailed route stalled on SRAM pins that the taller outline had put between
-M4 tracks. The second clean build (run B2, runs P9 to R10), with the
-macros on the track grid, reached global route with no overflow and was in
-detailed routing when this README was written.
+The figures below come from the clean build B2 and its sign-off run SO3.
+Build B2 started from a fresh clone with an empty build folder and an empty
+HOME at commit 4d26c13, took the tree stage on from commit 88cd427 after a
+fault of that stage, and took the ECO on from commit cb9615b after a fault
+of the ECO (runs.rst sections 12 and 13). Each stage was built once, from
+committed files, at the pinned thread counts (8, and 12 for detailed
+routing). Sign-off run SO3 is ``make signoff SIGNOFF_RECORD=--record`` on
+its database at commit cb9615b. It ended in SIGNOFF FAIL on two checks,
+which stand in signoff/pending, so the block is not signed off. Runs are
+listed in runs/runs.rst.
 
-The table below gives the targets with the figures of the last signed-off
-block, sign-off run SO2 at commit fb3549f (RTL of commit 15cda62, the
-previous netlist), and beside them the figures of the changed design as far
-as it has been built. Runs are listed in runs/runs.rst.
+The targets and the figures of run SO3 are given below.
 
-| Target | Limit | Sign-off run SO2 (previous netlist) | Changed design |
-|---|---|---|---|
-| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 (function checks of commit 4c72f08 in CI) |
-| Line and branch coverage | at least 90% | 97.3% lines, 97.8% branches | pass (CI, commit 4c72f08) |
-| Mutants caught, all and control | 85% and 70% | 90% and 95% | pass; survivors 2, 4, 26 and 107 (CI, commit 4c72f08) |
-| Logic checks of the final netlist | pass | all pass | not run |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | pass; +8.4 ps setup (SS), +1.5 ps hold (FF) | global route G9: -3.4 ps setup (SS), +5.5 ps hold (FF), estimated |
-| Clock slew at TT | at most 60 ps | 51.9 ps | tree stage C10: 45.8 ps, estimated |
-| Port skew at the port registers | 5% of the period or 30 ps | 18.7 ps core_clk, 1.8 ps fabric_clk | not run |
-| Port buffers | a buffer at every port | pass, after a structural ECO | 265 input ports buffered at placement (P9) |
-| Cells | planned 100,000, size check at 1.5 times | 95,849 synthesized | 95,323 synthesized (S2) |
-| SLVT share | at most 28% of cells | 3.02% (F12) | 0.01% at placement (P9) |
-| Utilization | 53% within 1 point, 1.4:1 | 54.23% (F12), outside 1 point | 52.7% at global route (G9) |
-| Die area | at most 49,150 um2 | 47,958 um2 | 48,891 um2 (260.8 x 187.5 um) |
-| Global route overflow, M7 bands | none, 17 bands free | 0, 17 bands | 0, 17 bands (G9) |
-| Detailed route, DRC, LVS, antennas | clean | pass (DRC on 99 of 494 windows, LVS by metal tracing) | R9 stalled at 3,145 violations with SRAM pins between tracks; R10 (run B2) not finished |
-| Loop paths | positive slack at SS and FF | +21.1 ps setup (SS), +27.7 ps hold (FF), runs/loop_report.rst | not run |
-| Power, workload run | reported | 86.9 mW at TT | not run |
-| Static IR drop | at most 2% on each rail | 0.52% VDD, 0.48% VSS | not run |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, IR map (F12, SO2, IW1) | not built |
+| Target | Limit | Sign-off run SO3 |
+|---|---|---|
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 |
+| Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches |
+| Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 |
+| Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | **miss**: hold -2.1 ps in shift mode at FF, from scan_in[7] (1 of 28,772 endpoints); setup +11.3 ps at SS |
+| Clock slew at TT | at most 60 ps | **miss**: 72.2 ps, 5 of 13,820 register clock pins over 60 ps |
+| Port skew at the port registers | 5% of the period or 30 ps | pass (20.2 ps core_clk, 3.2 ps fabric_clk at SS) |
+| Port buffers | a buffer at every port | pass, buffers inserted at placement |
+| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,118 after routing |
+| SLVT share | at most 28% of cells | 3.11% |
+| Utilization | 53% within 1 point, 1.4:1 | 52.65%, die aspect 1.390 |
+| Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) |
+| Global route overflow, M7 bands | none, 17 bands free | 0 (run G9), 17 bands clear in the GDS |
+| Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit |
+| Loop paths | positive slack at SS and FF | pass: sum loop +17.8 ps setup (SS), +27.9 ps hold (FF); runs/loop_report.rst |
+| Power, workload run | reported | 86.8 mW at TT |
+| Static IR drop | at most 2% on each rail | 0.57% VDD, 0.46% VSS |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty (views step of run SO3); the rest by `make handoff` (section 3) |
 
 The back-to-back run of the bench (run 11 of the test plan) fed 512 groups of
 the 4,096-element row in 512 cycles and 256 groups of the 2,048-score split
 in 256 cycles, with no input cycle missed, and 76 of the 256 groups (29.7%)
-raised the running maximum. These figures come from the bench check of
-commit d76985c, not from a release run.
+raised the running maximum. These figures come from the bench of commit
+d76985c, whose loop run is unchanged since; the bench check of run SO3
+passed with it. No release run was made.
+
+The build took 5 h 02 min of wall time to the GDS in four parts: synthesis
+to the tree stage's fault 28 min, tree and global route 36 min, detailed
+route and the ECO's first try 3 h 47 min (the route alone 3 h 31 min), and
+ECO and final stage 11 min. A first detailed route of the same database
+(run R10) was stopped after 58 minutes and is not
+counted. In sign-off run SO3,
+``signoff run`` took 47 minutes beside the views, the own checks and the
+mutant proofs. Detailed routing set the peak memory at 39.4 GB. The
+failure case of the port skew check failed in run SO3 for a wrong cause
+(ODB-0375 on the port nets, which placement now marks do not touch). Commit
+b8a4b45 mends the case, and it then failed for its cause on the database
+of run F13 (runs.rst section 13).
 
 ## 5 Status
 
@@ -147,35 +160,46 @@ The following is closed:
 - the bit-exact reference model and its tests (model/);
 - the RTL with eight lanes and nine macros, and the self-checking testbench
   with the back-to-back run, coverage and mutants in CI;
+- formal proofs that three of the four surviving mutants are equivalent,
+  under the assumptions given in the test plan (``make mutant-proofs``, run
+  by ``make signoff``);
 - both SDC modes, and the flow from synthesis to GDS with each fix at its
   own stage: port buffers at placement; leaf clock drivers, scan chains by
   clock leaf, the typical corner and hold repair of the scan inputs at the
   clock tree; hold repaired to a 10 ps margin at the tree and global route;
-  the ECO as threshold-voltage swaps on the routed database only;
-- the hand-off target, the IR map at the workload's activity and the loop
-  report, each tried on the routed block of run F12;
+  the ECO as threshold-voltage swaps on the routed database only, with no
+  reroute;
+- the routed utilization of 52.65% and the die of 48,933 um2, within their
+  targets;
+- the loop report, the IR map at the workload's activity and the hand-off
+  views, built from the database of run SO3;
 - the project's own checks, each shown failing once on a bad input.
 
 The following is open:
 
-- No clean rebuild of the changed design has reached the GDS, so it has no
-  `signoff run`, no routed figures, no loop report or views of its own, and
-  no release. Run B2 builds it from a fresh clone (commit 4d26c13, the tree
-  stage on from commit 88cd427); the stages that it finishes stay in the
-  build folder, and its detailed route takes about 2 h 20 min at 12
-  threads.
+- The block is not signed off. Run SO3 missed two targets, listed in
+  signoff/pending (runs.rst section 13). Four clock leaves behind the rope
+  slot word clock gates read 51.6 to 72.2 ps of slew at TT after routing,
+  against 45.8 ps estimated by the tree stage, because the router put a
+  third of their wire on M2 and M3 while the estimate used M5. One scan
+  input path (scan_in[7] to the first flop of its chain) lost 14 ps in
+  routing and misses hold in shift mode at FF by 2.1 ps. The ECO cannot
+  mend either, because it adds no cells and both drivers are already at
+  the end of their Vt range. The causes lie at the tree stage (clock
+  routing layers and the slew margin) and at the scan chain's first link.
+- No release run was made, because the sign-off did not pass.
 - CI takes 22 to 28 minutes against the aim of 20 (section 3).
-- The hold margin, the tree stage's slew target and the outline growth are
-  sized from the previous netlist's runs (runs.rst section 11); the changed
-  design has not shown them after routing.
-- Mutants 2, 4, 26 and 107 survive. The test plan gives the reason for each;
-  the three equivalents are argued from the RTL, not proved.
-- The DRC check of SO2 ran the kit's deck on 99 of the die's 494 windows,
-  and the SRAMs are black boxes without layout. The LVS check traced metal
-  to the cells' pins, since the kit has no LVS deck.
+- Mutant 107 survives. It moves only the cycle in which ``in_ready`` and
+  ``desc_ready`` rise after a LOAD_GAIN, which the specification does not
+  fix, so no test was added (test plan, section 5.2).
+- The DRC check ran the kit's deck on 103 of the die's 513 windows, and the SRAMs are
+  black boxes without layout. The LVS check traced metal to the cells'
+  pins, since the kit has no LVS deck.
 - A row that follows another row directly loses one input cycle when the
   earlier row's pass 2 reads the macro that the next write needs, which is
   why the workload gives 7.986 elements per cycle (test plan, run 11).
 - The synthesis of the table by unit repeats the library set-up of
   flow/synth.tcl (scripts/unit_table.tcl); sharing it would change the
   synthesis stage's inputs.
+- The SPEF files of the two corners are identical, because the kit has one
+  extraction rule set.
