@@ -124,7 +124,7 @@ The targets and the figures of run SO3 are given below.
 | Loop paths | positive slack at SS and FF | pass: sum loop +17.8 ps setup (SS), +27.9 ps hold (FF); runs/loop_report.rst |
 | Power, workload run | reported | 86.8 mW at TT |
 | Static IR drop | at most 2% on each rail | 0.57% VDD, 0.46% VSS |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty (views step of run SO3); the rest by `make handoff` (section 3) |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by run SO3; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan) fed 512 groups of
 the 4,096-element row in 512 cycles and 256 groups of the 2,048-score split
@@ -138,9 +138,11 @@ to the tree stage's fault 28 min, tree and global route 36 min, detailed
 route and the ECO's first try 3 h 47 min (the route alone 3 h 31 min), and
 ECO and final stage 11 min. A first detailed route of the same database
 (run R10) was stopped after 58 minutes and is not
-counted. In sign-off run SO3,
-``signoff run`` took 47 minutes beside the views, the own checks and the
-mutant proofs. Detailed routing set the peak memory at 39.4 GB. The
+counted. Sign-off run SO3
+took 1 h 00 min with a peak of 16.2 GB, of which ``signoff run`` took 47
+minutes beside the views, the own checks and the mutant proofs. It
+reported 8 steps passed and 2 failed (``signoff run`` and the failure
+cases of the own checks). Detailed routing set the peak memory at 39.4 GB. The
 failure case of the port skew check failed in run SO3 for a wrong cause
 (ODB-0375 on the port nets, which placement now marks do not touch). Commit
 b8a4b45 mends the case, and it then failed for its cause on the database
