@@ -67,9 +67,10 @@ together with a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 7 of 7 steps in 24.9 minutes at commit 5efdca2, while a clock-tree
-and routing run used 8 to 12 of the 15 cores; the flow to global placement
-took 22.2 minutes of it. On a lighter machine the same driver took 22.0
+passed 7 of 7 steps in 22.9 minutes at commit b8a4b45, while a sign-off
+run used part of the 15 cores; the flow to global placement took 20.2
+minutes of it. At commit 5efdca2, beside a routing run, it took 24.9
+minutes. On a lighter machine the same driver took 22.0
 minutes (commit 107075d, 6 steps). The aim of 20 minutes is not reached,
 because synthesis (6 minutes, most of it in ABC on one thread) and global
 placement (9 to 13 minutes) alone take about 16 minutes.
@@ -190,7 +191,7 @@ The following is open:
   the end of their Vt range. The causes lie at the tree stage (clock
   routing layers and the slew margin) and at the scan chain's first link.
 - No release run was made, because the sign-off did not pass.
-- CI takes 22 to 28 minutes against the aim of 20 (section 3).
+- CI takes 22 to 25 minutes against the aim of 20 (section 3).
 - Mutant 107 survives. It moves only the cycle in which ``in_ready`` and
   ``desc_ready`` rise after a LOAD_GAIN, which the specification does not
   fix, so no test was added (test plan, section 5.2).
