@@ -288,7 +288,8 @@ report_clock_arrivals 7_cts_before_repair
 # driver. A leaf that has the largest already is split along its longer
 # side: a copy of its driver, fed from the same net, takes the far half of
 # the loads, and each driver stands in the middle of its own. The builder
-# gave some gated rope-word leaves nine registers over 50 um.
+# gave some gated rope-word leaves nine registers over 50 um. A leaf is
+# judged again after each pass, since one split may not be enough.
 proc middle_of {iterms} {
     set xs {}
     set ys {}
@@ -313,54 +314,59 @@ proc place_at_middle {inst iterms} {
 puts "worst register clock slew at $clock_slew_corner before sizing: [worst_clock_pin_slew $clock_slew_corner]"
 set resized 0
 set split 0
-dict for {net pins} [register_clock_pins] {
-    set worst 0.0
-    foreach pin $pins { set worst [expr {max($worst, [clock_pin_slew $pin $clock_slew_corner])}] }
-    if {$worst <= $clock_slew_target_ps} continue
-    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
-    if {![llength $driver_pin]} continue
-    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
-    set size [lsearch $clock_buffers [[$driver getMaster] getName]]
-    if {$size < 0} {
-        puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, driven by [[$driver getMaster] getName]"
-        continue
+for {set pass 1} {$pass <= $clock_slew_passes} {incr pass} {
+    set changed 0
+    dict for {net pins} [register_clock_pins] {
+        set worst 0.0
+        foreach pin $pins { set worst [expr {max($worst, [clock_pin_slew $pin $clock_slew_corner])}] }
+        if {$worst <= $clock_slew_target_ps} continue
+        set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+        if {![llength $driver_pin]} continue
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+        set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+        if {$size < 0} {
+            puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, driven by [[$driver getMaster] getName]"
+            continue
+        }
+        if {$size < [llength $clock_buffers] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+            incr resized
+            incr changed
+            continue
+        }
+        set output [[$driver findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] < 2} continue
+        lassign [middle_of $loads] x y width height
+        set loads [lsort -command [list apply {{vertical a b} {
+            set box_a [[$a getInst] getBBox]
+            set box_b [[$b getInst] getBBox]
+            expr {$vertical ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
+        }} [expr {$height > $width}]] $loads]
+        set half [expr {[llength $loads] / 2}]
+        set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$split]
+        set twin_net [odb::dbNet_create $block [$output getName]_split$split]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach iterm [lrange $loads $half end] {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        place_at_middle $driver [lrange $loads 0 [expr {$half - 1}]]
+        place_at_middle $twin [lrange $loads $half end]
+        puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, split in two of [llength $loads] loads"
+        incr split
+        incr changed
     }
-    if {$size < [llength $clock_buffers] - 1} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-        incr resized
-        continue
-    }
-    set output [[$driver findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] < 2} continue
-    lassign [middle_of $loads] x y width height
-    set loads [lsort -command [list apply {{vertical a b} {
-        set box_a [[$a getInst] getBBox]
-        set box_b [[$b getInst] getBBox]
-        expr {$vertical ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
-    }} [expr {$height > $width}]] $loads]
-    set half [expr {[llength $loads] / 2}]
-    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-    set twin_net [odb::dbNet_create $block [$output getName]_split]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm [lrange $loads $half end] {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    place_at_middle $driver [lrange $loads 0 [expr {$half - 1}]]
-    place_at_middle $twin [lrange $loads $half end]
-    puts "clock leaf $net: [format %.1f $worst] ps at $clock_slew_corner, split in two of [llength $loads] loads"
-    incr split
-}
-if {$resized || $split} {
+    if {!$changed} break
     global_connect
     detailed_placement
     estimate_parasitics -placement
+    puts "clock slew pass $pass: $changed leaves resized or split"
 }
 puts "leaf drivers resized for clock slew: $resized, leaves split: $split"
 puts "worst register clock slew at $clock_slew_corner: [worst_clock_pin_slew $clock_slew_corner]"
@@ -379,7 +385,9 @@ repair_timing -setup -setup_margin $setup_margin_ps
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells $hold_delay_cells]
+set scan_inputs [advance_scan_inputs $scan_input_hold_extra_ps]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
+restore_scan_input_delays $scan_inputs $scan_input_hold_extra_ps
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -79,7 +79,9 @@ repair_timing -setup -setup_margin $setup_margin_ps
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells $hold_delay_cells]
+set scan_inputs [advance_scan_inputs $scan_input_hold_extra_ps]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
+restore_scan_input_delays $scan_inputs $scan_input_hold_extra_ps
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]

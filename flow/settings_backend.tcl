@@ -163,9 +163,15 @@ proc free_scan_enable {} {
 # holds its estimate below a target with room for routing, and the ECO
 # keeps every swap under the limit itself. On the block of run F12 the
 # routed slew at a register clock pin exceeded the tree stage's estimate
-# by 13.1 ps at most (3.6 ps at the 99th percentile), hence 46 ps.
+# by 13.1 ps at most, which set a target of 46 ps. On the routed block of
+# run F13 five gated rope-word leaves came out at 1.7 to 2.0 times their
+# estimate of 25.3 to 40.1 ps (the median leaf at 1.02 times), and one
+# reached 72.2 ps. The leaves estimated at 25 ps or less routed to
+# 35.5 ps at most, and twice 25 ps still leaves the limit 10 ps, hence
+# 25 ps, in up to three passes of sizing and splitting.
 set clock_slew_limit_ps     60.0
-set clock_slew_target_ps    46.0
+set clock_slew_target_ps    25.0
+set clock_slew_passes       3
 set clock_slew_corner       typical
 
 proc clock_pin_slew {pin corner} {
@@ -205,4 +211,97 @@ proc worst_clock_pin_slew {corner} {
         }
     }
     return [list [format %.1f $worst] $where]
+}
+
+# ---------------------------------------------------------------------------
+# Hold margin of the scan inputs
+# ---------------------------------------------------------------------------
+
+# A chain's first link runs from its port buffer at the west end of the
+# south edge to the chain's first flop, which can stand 150 um away. In
+# run F13 the link of chain 7 left the global-route stage's repair with at
+# least 10.0 ps of hold slack at FF and ended at -8.8 ps on the routed
+# block, further than the repair margin allows for. Hold repair therefore
+# times the scan inputs this much earlier than the constraints do, and
+# sets the constraints' delays back after the repair.
+set scan_input_hold_extra_ps 20
+
+# The scan inputs' input delay lines as the session holds them, written
+# out by the timer, by port
+proc scan_input_delay_lines {} {
+    global build_dir scan_in_port
+    set file $build_dir/scan_input_delays.sdc
+    write_sdc -no_timestamp $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    file delete $file
+    set found {}
+    foreach line $lines {
+        if {![string match "set_input_delay *" $line]} continue
+        if {![regexp "\\\[get_ports \\{($scan_in_port\\\[\\d+\\\])\\}\\\]\$" $line -> port]} continue
+        dict lappend found $port $line
+    }
+    set ports [llength [get_ports "$scan_in_port\[*\]"]]
+    if {[dict size $found] != $ports} { error "input delays found on [dict size $found] of $ports scan inputs" }
+    return $found
+}
+
+# Worst hold slack of the paths from the scan inputs, in ps
+proc worst_scan_input_hold {} {
+    global scan_in_port
+    set worst ""
+    foreach port [get_ports "$scan_in_port\[*\]"] {
+        foreach path [find_timing_paths -from $port -path_delay min] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "no hold path from the scan inputs is timed" }
+    return $worst
+}
+
+# Moves the minimum delay of each scan input earlier by extra ps, against
+# the same clock and reference pin, and checks that the worst scan input
+# hold slack moved by as much. Returns what restore_scan_input_delays needs.
+proc advance_scan_inputs {extra} {
+    set lines [scan_input_delay_lines]
+    set before [worst_scan_input_hold]
+    dict for {port entries} $lines {
+        foreach line $entries {
+            if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports} \
+                    $line -> delay clock flags reference]} {
+                error "unparsed input delay: $line"
+            }
+            if {[string match "*-max*" $flags] || [string match "*-clock_fall*" $flags] || [string match "*-rise*" $flags] || [string match "*-fall*" $flags]} {
+                error "input delay of $port is not one value for min and max: $line"
+            }
+            set_input_delay -clock $clock -reference_pin [get_pins $reference] -min [expr {$delay - $extra}] [get_ports $port]
+        }
+    }
+    set after [worst_scan_input_hold]
+    if {abs($after - ($before - $extra)) > 0.5} {
+        error "scan input hold moved from [format %.1f $before] to [format %.1f $after] ps, not by -$extra ps"
+    }
+    puts "scan inputs timed $extra ps early for hold repair: worst slack [format %.1f $before] ps as constrained"
+    return [list $lines $before]
+}
+
+# Sets the scan inputs' delays back and checks that the constraints read
+# as before
+proc restore_scan_input_delays {saved extra} {
+    lassign $saved lines before
+    set repaired [worst_scan_input_hold]
+    dict for {port entries} $lines {
+        foreach line $entries {
+            regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> delay clock reference
+            set_input_delay -clock $clock -reference_pin [get_pins $reference] -min $delay [get_ports $port]
+        }
+    }
+    if {[scan_input_delay_lines] ne $lines} { error "the scan inputs' input delays differ from the constraints after the hold repair" }
+    set after [worst_scan_input_hold]
+    if {abs($after - ($repaired + $extra)) > 0.5} {
+        error "scan input hold moved from [format %.1f $repaired] to [format %.1f $after] ps when set back, not by +$extra ps"
+    }
+    puts "scan inputs set back: worst hold slack [format %.1f $after] ps as constrained, [format %.1f $before] ps before the repair"
 }
