@@ -49,7 +49,7 @@ checks:
 # Each case runs a check on a bad input. It passes only when the check fails
 # and its output holds the line that names the expected cause.
 BAD_NAMES := scan-shift-bad scan-enable-bad four-state-bad vt-share-bad utilization-bad port-skew-bad loop-report-bad \
-             loop-rises-bad loop-stall-bad loop-pause-bad
+             loop-rises-bad loop-stall-bad loop-pause-bad scan-margin-bad
 
 RUN_scan-shift-bad      = python3 scripts/scan_shift.py $(CHECK_ODB) --edit $(CHECK_CASES)/scan_shift/swapped_link.tcl \
                               --out $(CHECK_DIR)/scan_shift_bad
@@ -79,6 +79,10 @@ CAUSE_loop-report-bad   = ^LOOP slow setup: .* [1-9][0-9]* not positive
 
 # The loop run of the testbench on cases that it must refuse. These need
 # only the sources.
+RUN_scan-margin-bad     = BUILD_DIR=$(CHECK_DIR)/scan_margin_bad CHECK_ODB=$(CHECK_ODB) \
+                              $(OPENROAD) $(CHECK_CASES)/scan_margin/wrong_restore.tcl
+CAUSE_scan-margin-bad   = scan input hold moved from -?[0-9.]+ to -?[0-9.]+ ps when set back, not by \+9 ps
+
 RUN_loop-rises-bad      = bash scripts/bench.sh +test=loop +cases=loop_fail_rises
 CAUSE_loop-rises-bad    = ^BENCH FAIL the loop SOFTMAX split of 2048 scores raises the running maximum in [0-9]+ of 256 groups .* below a quarter
 

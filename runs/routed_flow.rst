@@ -282,14 +282,18 @@ Clock gates                     ICGx3                            edge and balanc
 Tree                            ``-balance_levels``              gated against free branches
 Leaf drivers                    moved to their registers when    slow edges at 30 to 52 um (runs.rst 9, 11)
                                 over 8 um away
-Clock slew at TT                larger leaf driver over 46 ps    60 ps, routed up to 13.1 ps over the
-                                (estimate)                       estimate (runs.rst 11)
+Clock slew at TT                larger leaf driver, then a split 60 ps; gated rope-word leaves routed at
+                                over 25 ps (estimate), up to     up to 2.0 times the estimate
+                                three passes                     (runs.rst 13, 14)
 SRAM clock                      own buffer, one level above leaf SRAM input hold of 50 ps
 Late registers behind in_valid  two BUFx2 after the leaf         in_valid budget of 550 ps (section 2.2)
 Scan chains                     reordered leaf by leaf after     links inside a leaf need no hold buffer
                                 the tree                         (runs.rst 11)
 Hold margin                     10 ps at the tree and global     routing moved repaired hold by up to 7.7 ps
                                 route, with HB delay cells       (runs.rst 11)
+Scan input hold margin          scan inputs timed 20 ps early    a first link lost at least 18.8 ps from
+                                for both hold repairs            the global route's repair to the routed
+                                                                 block (runs.rst 13, 14)
 Hold timing                     func, scan-port hold kept,       shift-mode port hold counted (runs.rst 9)
                                 scan_en free
 scan_en                         buffered before global route     13,968 pins on one net (section 3)
