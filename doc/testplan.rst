@@ -396,11 +396,13 @@ specification does not fix (section 5.2). The sign-off command's own proof
 left the three equivalent mutants undecided, and it does not read the proofs
 of this section, so its mutation run still counts four survivors.
 
-The mutation run ``signoff run signoff/roraima_vpu.toml --only mutants -j 4``
-at commit 25682c3 caught 27 of the 30 mutants of the main draw, with two more
+The mutation run ``signoff run signoff/roraima_vpu.toml --only mutants -j 3``
+at commit 140890f caught 27 of the 30 mutants of the main draw, with two more
 proved equivalent by the command, and 19 of the 20 of the control draw, in
-347 s. Its survivors are numbers 2, 4 and 26 of the main draw and 107 of the
-control draw, which are the ones marked below.
+432 s. The same run at commit 25682c3 (``-j 4``, 347 s), whose RTL and bench
+are the same, gave the same result. The survivors of both are numbers 2, 4
+and 26 of the main draw and 107 of the control draw, which are the ones
+marked below.
 
 The survivors, their effect and their status are given below.
 
@@ -554,3 +556,54 @@ which ``in_ready`` and ``desc_ready`` rose. In the reset_core run, whose
 resets fall at fixed times, more traffic went through before each reset in
 the mutant, which passed 8 more data out beats in all, and the transfers that
 the resets cut differed. The run passed on both.
+
+The window itself was then driven on purpose at commit 140890f, again
+against a copy with the mutation applied by hand. The scenarios below were
+written for this check with the helpers of ``tests/gen_cases.py`` and are
+not kept among the cases, because they fix no outcome beyond those of the
+twelve runs. A copy of the testbench logged every port transfer, and probes
+on the sequencer's store register in that copy counted the windows reached.
+Sources and sinks had no stalls unless stated.
+
+============================================ ======================= =========================
+Scenario                                     Windows reached         Ports
+============================================ ======================= =========================
+Every other kind (RMSNORM of 8 to 128        82 admissions, 3 of     data out and records
+elements, ROPE, new and continued SOFTMAX,   them while a gain read  equal, AHB-Lite as
+ROPE_ADVANCE, SOFTMAX_FINAL, a bad           held the store          noted below
+descriptor) three times behind LOAD_GAIN
+of 8, 16 and 64 elements, then one of
+2,048, under 1,200 AHB-Lite gain reads and
+writes
+LOAD_GAIN of 8 elements and one RMSNORM,     192 admissions          every transfer equal
+ROPE or SOFTMAX in each of 192 phases, with
+one gain write or read swept over the
+cycles around the gain beat
+150 pairs of a short LOAD_GAIN and another   150 admissions, and 2   data out and records
+kind under 800 AHB-Lite gain reads and       cycles in which a gain  equal, AHB-Lite as
+writes, with 70% descriptor stalls, and      read held the store     noted below
+again with 50% descriptor and 30% data in
+stalls
+A gain write accepted in the cycle in which  3 admissions while the  every transfer equal
+a LOAD_GAIN of 8 elements arrives, so that   word waited under the
+its word waits under the merge lock, in 225  merge lock
+phases with three follower kinds
+============================================ ======================= =========================
+
+Every run passed on both designs. The follower's first beat was taken one
+cycle earlier in the mutant, or two behind a merge. With every source
+valid, data in was idle for 3 cycles between the gain beat and the next
+beat in the RTL (4 when the word waited under a merge) and for 2 cycles in
+the mutant. In the first and third scenarios these cycles add up, and the
+mutant finished its traffic 81 and 152 cycles ahead. Gain reads that raced
+the traffic therefore returned other words (68, and 36 in each run of the
+third), as section 5 of the vector unit specification allows. One gain
+write in the first scenario and five in each run of the third, issued as
+the last RMSNORM ended, were accepted by the mutant, whose row had
+finished, and refused by the RTL, whose row was still running. Each
+response agrees with the state of its own design at that moment.
+
+A test could tell the two designs apart only by that idle count, through a
+rule that a descriptor of another kind takes no beat within three cycles of
+a LOAD_GAIN's last beat. The documents give no such rule, and it would only
+forbid a faster design, so the mutant stays a survivor.
