@@ -17,13 +17,11 @@ channel, and connects them to the NoC routers, the matrix engine, the
 descriptor source and the AHB-Lite fabric. Its function and ports are given in
 the Roraima-VPU vector unit specification and in the Roraima-VPU interface.
 
-The figures in this document come from two runs. Run F13 is the final stage of
-the clean build B2, which wrote the routed database, the DEF, the GDS and the
-netlist, and the views were written from it. Sign-off run SO3 is ``make
-signoff`` on that database. It ended in SIGNOFF FAIL on two checks, so the
-block and these views are not signed off. Five register clock pins of the rope
-slot read 72.2 ps of clock slew at TT against the limit of 60 ps, and one
-shift-mode hold path from ``scan_in[7]`` misses by 2.1 ps at FF. The tables marked in the source as
+The figures in this document come from two runs. Run F14 is the final stage of
+build B3, which wrote the routed database, the DEF, the GDS and the netlist,
+and the views were written from it. Sign-off run RL1 is ``make signoff`` on
+that database at the release commit, with ``signoff run --release``, which
+gave SIGNOFF PASS. The tables marked in the source as
 generated are written from the build folder by scripts/integration_tables.py
 (``make integration-doc FLOW_RUN=... SIGNOFF_RUN=...``), which refuses reports
 that belong to another database. The few figures typed by hand name their run.
@@ -74,9 +72,9 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F13, sign-off run SO3
+.. begin generated outline: run F14, sign-off run RL1
 
-The outline of the final DEF of run F13 is given below. Positions in this
+The outline of the final DEF of run F14 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
 unrotated (R0).
 
@@ -100,9 +98,9 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F13, sign-off run SO3
+.. begin generated pins: run F14, sign-off run RL1
 
-The pins of the final DEF of run F13 are listed below by edge, one row for
+The pins of the final DEF of run F14 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
 and east edges and in x on the south and north edges, and a bus gives the span
 of its bits.
@@ -178,9 +176,9 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F13, sign-off run SO3
+.. begin generated bands: run F14, sign-off run RL1
 
-The final DEF of run F13 holds the following routing blockages on M7, each the
+The final DEF of run F14 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
 open and obstructs the rest of M7.
 
@@ -216,9 +214,9 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F13, sign-off run SO3
+.. begin generated supply: run F14, sign-off run RL1
 
-The supply pins of the final DEF of run F13 are the vertical straps below.
+The supply pins of the final DEF of run F14 are the vertical straps below.
 
 === ===== ====== ========== ========== ================= ================
 Net Layer Straps Width (um) Pitch (um) Centres x (um)    Span y (um)
@@ -252,33 +250,33 @@ fabric_clk   400 MHz       100 MHz     AHB-Lite slave and the fabric half of the
 The two clocks are asynchronous to each other. The block crosses between them
 in its own bridge, so the top level needs no relation between them.
 
-.. begin generated clocks: run F13, sign-off run SO3
+.. begin generated clocks: run F14, sign-off run RL1
 
-The port skew check of run F13 measured the clock arrival at the port
+The port skew check of run F14 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
 as given below.
 
 =========== ========== ========= ============== ==============
 Interface   Clock      Registers SS (ps)        FF (ps)
 =========== ========== ========= ============== ==============
-data_in     core_clk   270       266.8 to 327.0 182.6 to 220.0
-data_out    core_clk   151       271.3 to 279.7 187.1 to 193.9
-scalar_out  core_clk   532       273.5 to 282.3 187.6 to 194.9
-descriptors core_clk   260       277.4 to 285.5 192.4 to 199.4
-ahb         fabric_clk 90        82.9 to 89.2   52.9 to 59.8
+data_in     core_clk   270       267.6 to 327.5 183.1 to 220.3
+data_out    core_clk   151       271.3 to 281.2 187.1 to 194.8
+scalar_out  core_clk   532       274.2 to 282.4 188.3 to 195.1
+descriptors core_clk   260       277.2 to 284.6 192.3 to 198.7
+ahb         fabric_clk 90        82.9 to 89.8   52.9 to 60.3
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run SO3 gives below.
+clock, which sign-off run RL1 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-core_clk   287.0   227.4   195.1
-fabric_clk 86.0    67.0    56.5
+core_clk   287.8   228.0   195.6
+fabric_clk 86.1    67.1    56.6
 ========== ======= ======= =======
 
-The Liberty models of run F13 give the least and the greatest clock latency
+The Liberty models of run F14 give the least and the greatest clock latency
 inside the block below, for the rising edge at the clock pin
 (min_clock_tree_path and max_clock_tree_path). A top-level clock tree takes
 them as the insertion delay of the block.
@@ -286,12 +284,12 @@ them as the insertion delay of the block.
 ========== =========== =========== =========== ===========
 Clock      SS min (ps) SS max (ps) FF min (ps) FF max (ps)
 ========== =========== =========== =========== ===========
-core_clk   245.1       371.8       162.6       284.3
-fabric_clk 73.1        82.9        48.3        57.1
+core_clk   245.4       366.6       162.6       278.9
+fabric_clk 73.0        83.4        48.3        57.6
 ========== =========== =========== =========== ===========
 
-The data_in port registers reach up to 40.0 ps from the mean at SS and 24.9 ps
-at FF (run F13), which is set by the registers that are clocked late on
+The data_in port registers reach up to 39.7 ps from the mean at SS and 24.7 ps
+at FF (run F14), which is set by the registers that are clocked late on
 purpose.
 
 .. end generated clocks
@@ -376,9 +374,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F13, sign-off run SO3
+.. begin generated ir: run F14, sign-off run RL1
 
-Sign-off run SO3 gives the static drop below at the workload's activity (86.8
+Sign-off run RL1 gives the static drop below at the workload's activity (86.8
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -386,8 +384,8 @@ together, so the top level may lose what the block leaves.
 ==== =============== ================== =====================
 Rail Block           Worst at (um)      Left to the top level
 ==== =============== ================== =====================
-VDD  0.57% (4.01 mV) (126.360, 140.130) 1.43% (9.99 mV)
-VSS  0.46% (3.25 mV) (146.610, 176.040) 1.54% (10.75 mV)
+VDD  0.56% (3.94 mV) (126.360, 140.130) 1.44% (10.06 mV)
+VSS  0.47% (3.26 mV) (146.610, 176.040) 1.53% (10.74 mV)
 ==== =============== ================== =====================
 
 .. end generated ir
@@ -399,11 +397,11 @@ for that reason. The map of the drop at the same activity is
 roraima_vpu_ir.png.
 
 The map comes from the flow's own analysis at SS and 0.63 V with the
-workload's power of each instance (``make ir-workload``), which gave 0.67% on
-VDD and 0.51% on VSS on run F13. The same analysis with OpenROAD's default
+workload's power of each instance (``make ir-workload``), which gave 0.66% on
+VDD and 0.51% on VSS on run F14. The same analysis with OpenROAD's default
 activity (223 mW), well above the workload's, gave 2.06% and 2.05% on run F12
-of the previous netlist. It was not run on F13, and it stands only as a
-margin figure.
+of the previous netlist. It was not run on F13 or F14, and it stands only as
+a margin figure.
 
 8 Scan
 ======
@@ -415,9 +413,9 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F13, sign-off run SO3
+.. begin generated scan: run F14, sign-off run RL1
 
-The scan shift check of run F13 traced the chains of the final netlist as
+The scan shift check of run F14 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs
 from QN to SI.
 
@@ -444,7 +442,7 @@ out.
   derate their arcs by 10%, and every path through an SRAM, in the sign-off
   and in the Liberty models, is an estimate.
 - Liberty models exist for SS and FF, in the functional mode only. The
-  typical corner was timed by the sign-off (run SO3) but has no model, and
+  typical corner was timed by the sign-off (run RL1) but has no model, and
   the scan shift mode is delivered as its SDC.
 - OpenSTA disables the clock arcs of the kit's ICG cells once their SE pin
   is held at 1. A shift-mode run with the kit's Liberty therefore leaves the
@@ -454,11 +452,11 @@ out.
   unconstrained.
 - The kit has one set of extraction rules, so the SS and FF SPEF files carry
   the same parasitics, and only the cells differ between the corners.
-- DRC ran the kit's deck on 103 of the die's 513 windows (run SO3). The SRAMs
+- DRC ran the kit's deck on 103 of the die's 513 windows (run RL1). The SRAMs
   have no layout in the kit and are black boxes in DRC, in LVS and in the GDS,
   where they are empty cells that the chip team must fill.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
-  pins of the cells, with no device extracted (run SO3).
+  pins of the cells, with no device extracted (run RL1).
 - The kit has no antenna rules, so antennas were not checked.
 - The IR analysis is static. Dynamic drop, electromigration and crosstalk were
   not analysed.

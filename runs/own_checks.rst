@@ -138,11 +138,18 @@ loop-stall-bad  ``loop_fail_stall_0``, a 128-element row      ``in_ready fell at
                 ahead of the full row                         RMSNORM row of 4096 elements``
 loop-pause-bad  ``loop_fail_pause_0``, in_valid low for three ``in_valid fell at group 100 of 256 of the loop
                 cycles inside the split                       SOFTMAX split of 2048 scores``
+scan-margin-bad ``wrong_restore.tcl``, scan input delays      ``scan input hold moved from 15.3 to 20.3 ps when
+                moved 5 ps early and set back as if by 9 ps   set back, not by +9 ps``
 =============== ============================================= =====================================================
 
 A swapped link between two chains is found by the trace, before the
 simulation starts. The tied scan enable leaves every chain whole, so only the
 simulation shows it.
+
+The scan margin target times the final database with the placement estimate
+and runs the tree and global-route stages' check of the scan inputs' hold
+margin, which must refuse delays set back by another amount than they were
+moved. It failed as expected in sign-off run SO4 on the database of run F14.
 
 The three loop targets run the testbench's loop run on cases of their own
 and need only the sources. They were run at commit d76985c, and each failed

@@ -10,7 +10,7 @@ is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F13, drawn by the final stage without the supply
+The routed block of run F14, drawn by the final stage without the supply
 grid. The nine SRAM macros stand along the north edge with
 the logic below them, and the reserved M7 bands run north to south.
 
@@ -26,8 +26,8 @@ The design is described by the following documents.
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
-| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F13 (sign-off run SO3) |
-| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO3 |
+| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F14 (sign-off run SO4) |
+| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO4 |
 | runs/own_checks.rst | The project's own checks and their failure cases |
 
 ## 2 Tools
@@ -67,13 +67,13 @@ together with a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 7 of 7 steps in 22.9 minutes at commit b8a4b45, while a sign-off
-run used part of the 15 cores; the flow to global placement took 20.2
-minutes of it. At commit 5efdca2, beside a routing run, it took 24.9
-minutes. On a lighter machine the same driver took 22.0
-minutes (commit 107075d, 6 steps). The aim of 20 minutes is not reached,
-because synthesis (6 minutes, most of it in ABC on one thread) and global
-placement (9 to 13 minutes) alone take about 16 minutes.
+passed 7 of 7 steps in 19.4 minutes at commit 25a7cfe, beside the last part
+of a sign-off run; the flow to global placement took 17.6 minutes of it. At
+commit b8a4b45, beside a busier part of a sign-off run, it took 22.9
+minutes, and at commit 5efdca2, beside a routing run, 24.9 minutes. The
+aim of 20 minutes is therefore met only on a machine that is not busy
+otherwise, because synthesis (6 minutes, most of it in ABC on one thread)
+and global placement (9 to 13 minutes) alone take about 16 minutes.
 
 The hand-off views are built by make into build/roraima_vpu/views and are
 not committed.
@@ -93,61 +93,64 @@ not committed.
 
 ## 4 Results
 
-The figures below come from the clean build B2 and its sign-off run SO3.
-Build B2 started from a fresh clone with an empty build folder and an empty
-HOME at commit 4d26c13, took the tree stage on from commit 88cd427 after a
-fault of that stage, and took the ECO on from commit cb9615b after a fault
-of the ECO (runs.rst sections 12 and 13). Each stage was built once, from
-committed files, at the pinned thread counts (8, and 12 for detailed
-routing). Sign-off run SO3 is ``make signoff SIGNOFF_RECORD=--record`` on
-its database at commit cb9615b. It ended in SIGNOFF FAIL on two checks,
-which stand in signoff/pending, so the block is not signed off. Runs are
-listed in runs/runs.rst.
+The figures below come from build B3 and its release run RL1, which gave
+SIGNOFF PASS. Build B3 is the clean build B2 carried on in its own clone
+and build folder: B2 started from a fresh clone with an empty build folder
+and an empty HOME at commit 4d26c13, and every stage was built once from
+committed files at the pinned thread counts (8, and 12 for detailed
+routing). B3 rebuilt the tree stage onward at commit f1763d2 (the tree and
+global-route stages) and 140890f (detailed route, ECO and final stage),
+while synthesis to detailed placement were kept, because the content of
+their inputs had not changed (runs.rst sections 12 to 14). Sign-off run SO4
+(``make signoff SIGNOFF_RECORD=--record`` at commit 060b02f) met every
+target and wrote runs/signoff.csv, but ended in SIGNOFF FAIL on the three
+pending rows of run SO3, under which nothing failed any more. With the rows
+removed, release run RL1 is ``make signoff SIGNOFF_RECORD=--release`` at
+the release commit a10406d, which runs ``signoff run
+signoff/roraima_vpu.toml --release`` beside the views, the own checks and
+the mutant proofs. Runs are listed in runs/runs.rst.
 
-The targets and the figures of run SO3 are given below.
+The targets and the figures of run RL1 are given below.
 
-| Target | Limit | Sign-off run SO3 |
+| Target | Limit | Release run RL1 |
 |---|---|---|
 | Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 |
 | Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches |
 | Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 |
 | Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | **miss**: hold -2.1 ps in shift mode at FF, from scan_in[7] (1 of 28,772 endpoints); setup +11.3 ps at SS |
-| Clock slew at TT | at most 60 ps | **miss**: 72.2 ps, 5 of 13,820 register clock pins over 60 ps |
-| Port skew at the port registers | 5% of the period or 30 ps | pass (20.2 ps core_clk, 3.2 ps fabric_clk at SS) |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF |
+| Clock slew at TT | at most 60 ps | 49.9 ps |
+| Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS |
 | Port buffers | a buffer at every port | pass, buffers inserted at placement |
-| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,118 after routing |
-| SLVT share | at most 28% of cells | 3.11% |
-| Utilization | 53% within 1 point, 1.4:1 | 52.65%, die aspect 1.390 |
+| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing |
+| SLVT share | at most 28% of cells | 3.14% |
+| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 |
 | Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) |
-| Global route overflow, M7 bands | none, 17 bands free | 0 (run G9), 17 bands clear in the GDS |
+| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS |
 | Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit |
-| Loop paths | positive slack at SS and FF | pass: sum loop +17.8 ps setup (SS), +27.9 ps hold (FF); runs/loop_report.rst |
+| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst |
 | Power, workload run | reported | 86.8 mW at TT |
-| Static IR drop | at most 2% on each rail | 0.57% VDD, 0.46% VSS |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by run SO3; the notes' generated tables matched the build |
+| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build |
 
-The back-to-back run of the bench (run 11 of the test plan) fed 512 groups of
-the 4,096-element row in 512 cycles and 256 groups of the 2,048-score split
-in 256 cycles, with no input cycle missed, and 76 of the 256 groups (29.7%)
-raised the running maximum. These figures come from the bench of commit
-d76985c, whose loop run is unchanged since; the bench check of run SO3
-passed with it. No release run was made.
+The back-to-back run of the bench (run 11 of the test plan), in the bench
+check of release run RL1, fed 512 groups of the 4,096-element row in 512
+cycles (1,074 to the last output beat) and 256 groups of the 2,048-score
+split in 256 cycles (264 to the last output beat), with no input cycle
+missed, and 76 of the 256 groups (29.7%) raised the running maximum. The
+run matched the reference model (BENCH PASS):
 
-The build took 5 h 02 min of wall time to the GDS in four parts: synthesis
-to the tree stage's fault 28 min, tree and global route 36 min, detailed
-route and the ECO's first try 3 h 47 min (the route alone 3 h 31 min), and
-ECO and final stage 11 min. A first detailed route of the same database
-(run R10) was stopped after 58 minutes and is not
-counted. Sign-off run SO3
-took 1 h 00 min with a peak of 16.2 GB, of which ``signoff run`` took 47
-minutes beside the views, the own checks and the mutant proofs. It
-reported 8 steps passed and 2 failed (``signoff run`` and the failure
-cases of the own checks). Detailed routing set the peak memory at 39.4 GB. The
-failure case of the port skew check failed in run SO3 for a wrong cause
-(ODB-0375 on the port nets, which placement now marks do not touch). Commit
-b8a4b45 mends the case, and it then failed for its cause on the database
-of run F13 (runs.rst section 13).
+    loop RMSNORM row of 4096 elements: 512 groups fed, 512 cycles from the first to the last input beat, 1074 to the last output beat, 0 input cycles missed
+    loop SOFTMAX split of 2048 scores: 256 groups fed, 256 cycles from the first to the last input beat, 264 to the last output beat, 0 input cycles missed
+    loop SOFTMAX split of 2048 scores: 76 of 256 groups raise the running maximum (29.7%), counted by the testbench from the scores
+
+Build B3 took 34 minutes for the tree and global route (peak 3.7 GB) and
+2 h 51 min for detailed route, ECO and final stage (peak 40.2 GB), after
+synthesis to detailed placement of build B2, which took part of that
+build's first 28 minutes. From RTL to GDS that is at most 3 h 53 min of
+wall time. Sign-off run SO4 took 58 minutes with a peak of 12.3 GB. Release run RL1 took 47 minutes with a peak of 13.5 GB, of which ``signoff
+run --release`` took 41 minutes, and ``make signoff`` reported 10 steps
+passed, 0 open and 0 failed.
 
 ## 5 Status
 
@@ -155,7 +158,9 @@ The RTL is frozen at commit 98cbf35, the last commit that changed rtl/. The
 change after the earlier freeze at 15cda62 is the copy of the host request,
 for the worst setup path of sign-off run SO2.
 
-The following is closed:
+The block is signed off: release run RL1 gave SIGNOFF PASS with
+``--release`` at commit a10406d, and signoff/pending is empty. The
+following is closed:
 
 - the specification with the planned size and the table of cells by unit,
   the interface, the design review, the test plan and the integration notes
@@ -167,34 +172,31 @@ The following is closed:
   under the assumptions given in the test plan (``make mutant-proofs``, run
   by ``make signoff``);
 - both SDC modes, and the flow from synthesis to GDS with each fix at its
-  own stage: port buffers at placement; leaf clock drivers, scan chains by
-  clock leaf, the typical corner and hold repair of the scan inputs at the
-  clock tree; hold repaired to a 10 ps margin at the tree and global route;
-  the ECO as threshold-voltage swaps on the routed database only, with no
-  reroute;
-- the routed utilization of 52.65% and the die of 48,933 um2, within their
+  own stage: port buffers at placement; leaf clock drivers, clock slew held
+  to a 25 ps estimate, scan chains by clock leaf and the typical corner at
+  the clock tree; hold repaired to a 10 ps margin at the tree and global
+  route, with the scan inputs repaired 20 ps early; the ECO as
+  threshold-voltage swaps on the routed database only, with no reroute (it
+  found nothing to repair in run E15);
+- the routed utilization of 52.66% and the die of 48,933 um2, within their
   targets;
 - the loop report, the IR map at the workload's activity and the hand-off
-  views, built from the database of run SO3;
+  views, built from the database of run F14;
 - the project's own checks, each shown failing once on a bad input.
 
-The following is open:
+The following is open or limited:
 
-- The block is not signed off. Run SO3 missed two targets, listed in
-  signoff/pending (runs.rst section 13). Four clock leaves behind the rope
-  slot word clock gates read 51.6 to 72.2 ps of slew at TT after routing,
-  against 45.8 ps estimated by the tree stage, because the router put a
-  third of their wire on M2 and M3 while the estimate used M5. One scan
-  input path (scan_in[7] to the first flop of its chain) lost 14 ps in
-  routing and misses hold in shift mode at FF by 2.1 ps. The ECO cannot
-  mend either, because it adds no cells and both drivers are already at
-  the end of their Vt range. The causes lie at the tree stage (clock
-  routing layers and the slew margin) and at the scan chain's first link.
-- No release run was made, because the sign-off did not pass.
-- CI takes 22 to 25 minutes against the aim of 20 (section 3).
+- CI took 19.4 minutes beside a light load and 22 to 25 minutes beside
+  heavier runs, against the aim of 20 (section 3).
 - Mutant 107 survives. It moves only the cycle in which ``in_ready`` and
   ``desc_ready`` rise after a LOAD_GAIN, which the specification does not
-  fix, so no test was added (test plan, section 5.2).
+  fix, so no test was added (test plan, section 5.2, with the scenarios
+  that were run against it).
+- The tree stage runs its slew passes before timing repair. Repair and
+  legalization then left one leaf at a 29.9 ps estimate, over the 25 ps
+  target, which routed under the limit (runs.rst section 14).
+- The ECO adds no cells, so a hold miss on a path without a cell to swap
+  can only be mended at an earlier stage.
 - The DRC check ran the kit's deck on 103 of the die's 513 windows, and the SRAMs are
   black boxes without layout. The LVS check traced metal to the cells'
   pins, since the kit has no LVS deck.
@@ -206,3 +208,18 @@ The following is open:
   synthesis stage's inputs.
 - The SPEF files of the two corners are identical, because the kit has one
   extraction rule set.
+
+## 6 Release
+
+Release 1.0 is commit a10406d. Release run RL1 (``make signoff
+SIGNOFF_RECORD=--release FLOW_RUN=F14 SIGNOFF_RUN=RL1 THREADS=12``, which
+runs ``signoff run signoff/roraima_vpu.toml --release -j 12``) judged the
+database of run F14 at that commit and gave the verdict below.
+
+    signoff run signoff/roraima_vpu.toml -j 12 --release
+    SIGNOFF PASS roraima_vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The checks that were not applicable are so because the configuration
+freezes nothing, the kit has no antenna rules, no view is committed to be
+compared with its rebuild, no macro is a hardened block, and no project
+fault is listed. Nothing stands in signoff/pending.
