@@ -559,7 +559,7 @@ the resets cut differed. The run passed on both.
 
 The window itself was then driven on purpose at commit 140890f, again
 against a copy with the mutation applied by hand. The scenarios below were
-written for this check with the helpers of ``tests/gen_cases.py`` and are
+written for this check with the functions of ``tests/gen_cases.py`` and are
 not kept among the cases, because they fix no outcome beyond those of the
 twelve runs. A copy of the testbench logged every port transfer, and probes
 on the sequencer's store register in that copy counted the windows reached.
