@@ -470,12 +470,14 @@ runs as follows.
   core half leaves its episode only once the register block is idle.
 
 Each status line is set from its half's phase in every cycle, so a power-up
-state in which the two disagree lasts one cycle. Power-up can still leave one
-half waiting for the far line to fall while the other waits for it to rise.
-A half that waits for the far line to fall and sees it high for 32 of its own
-cycles therefore starts a new episode of its own. In a normal episode the far
-half falls well within that time, and a late new episode only makes the far
-half wait a little longer.
+state in which the two disagree lasts one cycle. Power-up can still leave a
+half in its own episode, waiting for the far line to rise, while the far half
+waits for that line to fall. A half in its own episode that has not seen the
+far line high, and sees it low for 32 of its own cycles, therefore takes the
+episode as answered, whether or not its own reset is still asserted. A far
+half that can answer does so within four fabric cycles. The count only ends a
+wait and never starts an episode, so only a domain reset starts one, and a
+half that is held in reset never makes the far half leave its episode early.
 
 6.4 Scan
 --------

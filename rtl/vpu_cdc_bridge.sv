@@ -32,7 +32,7 @@ module vpu_cdc_bridge (
     // status keeps its line high until the far status falls. A domain reset
     // that arrives in PHASE_RELEASE starts a new episode only after the far
     // status has fallen, so no status edge is ever taken as an answer to a
-    // different episode.
+    // different episode. Only a real domain reset starts an episode.
     localparam logic [1:0] PHASE_RUN     = 2'd0;
     localparam logic [1:0] PHASE_RESET   = 2'd1;
     localparam logic [1:0] PHASE_RELEASE = 2'd2;
@@ -95,13 +95,14 @@ module vpu_cdc_bridge (
     // Release watchdog
     // -----------------------------------------------------------------------
 
-    // After power-up from arbitrary states, the fabric half can wait in
-    // PHASE_RELEASE for the core line to fall while the core half waits in its
-    // own episode for the fabric line to rise. A core line that stays high for
-    // 32 fabric cycles of the wait makes the fabric half raise its line again.
-    // In a normal episode the core half only waits a little longer for it.
+    // Power-up can leave the fabric half in its own episode, waiting for the
+    // core line to rise, while the core half waits in PHASE_RELEASE for the
+    // fabric line to fall. A core line that stays low for 32 fabric cycles of
+    // that wait is taken as the answer. The watchdog only marks the core line
+    // as seen and never starts an episode, so it cannot race a reset release.
     always_ff @(posedge fabric_clk)
-        if ((fabric_phase == PHASE_RELEASE) & core_status_sync & ~release_stuck)
+        if ((fabric_phase == PHASE_RESET) & fabric_own_reset & ~core_status_seen
+            & ~core_status_sync & ~release_stuck)
             release_count <= release_count + 5'd1;
         else
             release_count <= 5'd0;
@@ -126,7 +127,7 @@ module vpu_cdc_bridge (
             case (fabric_phase)
                 PHASE_RESET: begin
                     fabric_own_reset <= 1'b1;
-                    core_status_seen <= core_status_seen | core_status_sync;
+                    core_status_seen <= core_status_seen | core_status_sync | release_stuck;
                 end
                 PHASE_RELEASE: begin
                     if (~core_status_sync & ~acknowledge_sync) begin
@@ -134,11 +135,6 @@ module vpu_cdc_bridge (
                         fabric_status <= 1'b1;
                         fabric_own_reset <= 1'b1;
                         core_status_seen <= 1'b0;
-                    end else if (release_stuck) begin
-                        fabric_phase <= PHASE_RESET;
-                        fabric_status <= 1'b1;
-                        fabric_own_reset <= 1'b1;
-                        core_status_seen <= 1'b1;
                     end
                 end
                 default: begin
@@ -151,8 +147,8 @@ module vpu_cdc_bridge (
         end else begin
             case (fabric_phase)
                 PHASE_RESET: begin
-                    core_status_seen <= core_status_seen | core_status_sync;
-                    if (fabric_own_reset & (core_status_seen | core_status_sync)) begin
+                    core_status_seen <= core_status_seen | core_status_sync | release_stuck;
+                    if (fabric_own_reset & (core_status_seen | core_status_sync | release_stuck)) begin
                         fabric_phase <= PHASE_RELEASE;
                         fabric_status <= 1'b0;
                     end else if (~fabric_own_reset & ~core_status_sync & ~acknowledge_sync) begin
@@ -161,14 +157,8 @@ module vpu_cdc_bridge (
                     end
                 end
                 PHASE_RELEASE: begin
-                    if (~core_status_sync & ~acknowledge_sync) begin
+                    if (~core_status_sync & ~acknowledge_sync)
                         fabric_phase <= PHASE_RUN;
-                    end else if (release_stuck) begin
-                        fabric_phase <= PHASE_RESET;
-                        fabric_status <= 1'b1;
-                        fabric_own_reset <= 1'b1;
-                        core_status_seen <= 1'b1;
-                    end
                 end
                 default: begin
                     if (fabric_capture) begin
@@ -242,11 +232,13 @@ module vpu_cdc_bridge (
     // Release watchdog
     // -----------------------------------------------------------------------
 
-    // The same deadlock can hold the core half in PHASE_RELEASE against a
-    // fabric episode that waits for the core line to rise. A fabric line that
-    // stays high for 32 core cycles of the wait starts a new core episode.
+    // The same power-up deadlock can hold the core half in its own episode
+    // against a fabric half in PHASE_RELEASE. A fabric line that stays low for
+    // 32 core cycles of the wait is taken as the answer. A fabric half that
+    // can answer does so within four fabric cycles.
     always_ff @(posedge clk)
-        if ((core_phase == PHASE_RELEASE) & fabric_status_sync & ~core_release_stuck)
+        if ((core_phase == PHASE_RESET) & core_own_reset & ~fabric_status_seen
+            & ~fabric_status_sync & ~core_release_stuck)
             core_release_count <= core_release_count + 5'd1;
         else
             core_release_count <= 5'd0;
@@ -262,7 +254,8 @@ module vpu_cdc_bridge (
     // leaves reset only when the CSR block is idle again.
     assign core_start = ~rst & (core_phase == PHASE_RUN) & ~fabric_status_sync & ~acknowledge & ~busy & request_sync;
     assign core_leave = (core_hold == 3'd0) & ~request_sync & access_ready
-                      & (core_own_reset ? (fabric_status_seen | fabric_status_sync) : ~fabric_status_sync);
+                      & (core_own_reset ? (fabric_status_seen | fabric_status_sync | core_release_stuck)
+                                        : ~fabric_status_sync);
 
     // Every level of the core status lasts at least eight cycles, longer than
     // three fabric cycles, so the fabric half sees each change of it even
@@ -279,22 +272,14 @@ module vpu_cdc_bridge (
             case (core_phase)
                 PHASE_RESET: begin
                     core_own_reset <= 1'b1;
-                    fabric_status_seen <= fabric_status_seen | fabric_status_sync;
+                    fabric_status_seen <= fabric_status_seen | fabric_status_sync | core_release_stuck;
                     acknowledge <= 1'b1;
                     if (~acknowledge)
                         response_error <= 1'b1;
                 end
                 PHASE_RELEASE: begin
-                    if (~fabric_status_sync) begin
+                    if (~fabric_status_sync)
                         core_phase <= PHASE_RUN;
-                    end else if (core_release_stuck) begin
-                        core_phase <= PHASE_RESET;
-                        core_hold <= 3'd7;
-                        core_status <= 1'b1;
-                        core_own_reset <= 1'b1;
-                        fabric_status_seen <= 1'b1;
-                        acknowledge <= 1'b1;
-                    end
                 end
                 default: begin
                     if (core_hold != 3'd0) begin
@@ -314,7 +299,7 @@ module vpu_cdc_bridge (
         end else begin
             case (core_phase)
                 PHASE_RESET: begin
-                    fabric_status_seen <= fabric_status_seen | fabric_status_sync;
+                    fabric_status_seen <= fabric_status_seen | fabric_status_sync | core_release_stuck;
                     if (core_leave) begin
                         core_phase <= core_own_reset ? PHASE_RELEASE : PHASE_RUN;
                         core_hold <= 3'd7;
@@ -323,16 +308,8 @@ module vpu_cdc_bridge (
                     end
                 end
                 PHASE_RELEASE: begin
-                    if (~fabric_status_sync) begin
+                    if (~fabric_status_sync)
                         core_phase <= PHASE_RUN;
-                    end else if (core_release_stuck) begin
-                        core_phase <= PHASE_RESET;
-                        core_hold <= 3'd7;
-                        core_status <= 1'b1;
-                        core_own_reset <= 1'b1;
-                        fabric_status_seen <= 1'b1;
-                        acknowledge <= 1'b1;
-                    end
                 end
                 default: begin
                     if (fabric_status_sync) begin
