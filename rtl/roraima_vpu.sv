@@ -124,7 +124,7 @@ module roraima_vpu (
     logic         max_valid;
     logic         max_first;
     logic         max_load;
-    logic [1:0]   max_load_index;
+    logic [2:0]   max_load_index;
     logic [15:0]  max_load_value;
     logic [15:0]  max_running;
     logic         max_raised;
@@ -132,7 +132,7 @@ module roraima_vpu (
     logic         sum_valid;
     logic         sum_first;
     logic         sum_load;
-    logic [1:0]   sum_load_index;
+    logic [2:0]   sum_load_index;
     logic [31:0]  sum_load_value;
     logic [15:0]  sum_load_max;
     logic [15:0]  sum_group_max;
@@ -145,11 +145,12 @@ module roraima_vpu (
     logic         softmax_admit_allowed;
     logic         softmax_admit;
     logic         softmax_admit_new;
-    logic [1:0]   softmax_admit_index;
-    logic [3:0]   softmax_loaded;
+    logic [2:0]   softmax_admit_index;
+    logic [5:0]   softmax_loaded;
     logic         softmax_empty;
     logic         softmax_finish;
-    logic [1:0]   softmax_finish_index;
+    logic         softmax_end_reserve;
+    logic         softmax_end_room;
     logic         group_valid;
     logic         group_first;
     logic         group_last;
@@ -336,7 +337,8 @@ module roraima_vpu (
         .softmax_loaded         (softmax_loaded),
         .softmax_empty          (softmax_empty),
         .softmax_finish         (softmax_finish),
-        .softmax_finish_index   (softmax_finish_index),
+        .softmax_end_reserve    (softmax_end_reserve),
+        .softmax_end_room       (softmax_end_room),
         .group_valid            (group_valid),
         .group_first            (group_first),
         .group_last             (group_last),
@@ -525,13 +527,15 @@ module roraima_vpu (
         .admit_index    (softmax_admit_index),
         .loaded         (softmax_loaded),
         .empty          (softmax_empty),
+        .end_reserve    (softmax_end_reserve),
+        .end_room       (softmax_end_room),
         .max_load_index (max_load_index),
         .max_load_value (max_load_value),
+        .sum_load       (sum_load),
         .sum_load_index (sum_load_index),
         .sum_load_value (sum_load_value),
         .sum_load_max   (sum_load_max),
         .finish         (softmax_finish),
-        .finish_index   (softmax_finish_index),
         .finish_sum     (sum_value),
         .finish_max     (sum_max),
         .read_req       (softmax_read_req),

@@ -34,8 +34,8 @@ module vpu_scalar_out #(
     // -----------------------------------------------------------------------
 
     // Its depth covers one RESCALE for each beat that holds a data out credit
-    // and the END records of the SOFTMAX descriptors admitted at once. It is
-    // a power of two, so the pointers wrap by themselves.
+    // (ten) and the END records that hold their budget in the softmax state
+    // (six). It is a power of two, so the pointers wrap by themselves.
     logic [31:0]        buffer_data [DEPTH];
     logic [POINTER-1:0] read_pointer;
     logic [POINTER-1:0] write_pointer;

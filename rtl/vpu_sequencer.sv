@@ -56,13 +56,13 @@ module vpu_sequencer (
     output logic         max_valid,
     output logic         max_first,
     output logic         max_load,
-    output logic [1:0]   max_load_index,
+    output logic [2:0]   max_load_index,
     input  logic [15:0]  max_running,
     input  logic         max_raised,
     output logic         sum_valid,
     output logic         sum_first,
     output logic         sum_load,
-    output logic [1:0]   sum_load_index,
+    output logic [2:0]   sum_load_index,
     output logic [15:0]  sum_group_max,
     input  logic [31:0]  sum_value,
     input  logic [15:0]  sum_max,
@@ -72,11 +72,12 @@ module vpu_sequencer (
     input  logic         softmax_admit_allowed,
     output logic         softmax_admit,
     output logic         softmax_admit_new,
-    input  logic [1:0]   softmax_admit_index,
-    input  logic [3:0]   softmax_loaded,
+    input  logic [2:0]   softmax_admit_index,
+    input  logic [5:0]   softmax_loaded,
     input  logic         softmax_empty,
+    output logic         softmax_end_reserve,
+    input  logic         softmax_end_room,
     output logic         softmax_finish,
-    output logic [1:0]   softmax_finish_index,
     output logic         group_valid,
     output logic         group_first,
     output logic         group_last,
@@ -234,7 +235,7 @@ module vpu_sequencer (
     logic [7:0]  admitted_mask [ADMITTED];
     logic [3:0]  admitted_slot [ADMITTED];
     logic        admitted_new [ADMITTED];
-    logic [1:0]  admitted_index [ADMITTED];
+    logic [2:0]  admitted_index [ADMITTED];
     logic [31:0] admitted_inv_length [ADMITTED];
     logic [1:0]  admitted_count;
     logic [1:0]  admitted_position;
@@ -324,7 +325,7 @@ module vpu_sequencer (
     logic [7:1]  stage_softmax_first;
     logic [8:1]  stage_softmax_last;
     logic [7:1]  stage_softmax_new;
-    logic [1:0]  stage_softmax_index [1:9];
+    logic [2:0]  stage_softmax_index [1:7];
     logic [7:0]  stage_softmax_mask [1:6];
     logic [6:4]  stage_softmax_raised;
     logic        stage_softmax_finish;
@@ -356,6 +357,7 @@ module vpu_sequencer (
     logic       rope_allowed;
     logic       softmax_allowed;
     logic       rope_on_head_slot;
+    logic       host_stats_wait;
 
     // A change of kind waits for the lanes, tree, accumulator and row store
     // to empty. A run of one kind is admitted up to three descriptors ahead,
@@ -363,7 +365,7 @@ module vpu_sequencer (
     assign drained = ~current_valid & ~pipeline_busy & rows_idle & ~store_valid;
     assign kind_allowed = (last_kind_valid & (head_stream == last_kind)) ? (admitted_count < 2'(ADMITTED)) : drained;
     assign rope_allowed = ~(advance_running & (advance_running_slot == head_slot));
-    assign softmax_allowed = softmax_admit_allowed & ~final_running;
+    assign softmax_allowed = softmax_admit_allowed & ~final_running & ~host_stats_wait;
 
     assign admit = head_valid & head_streamed & kind_allowed
                  & (~head_kind[KIND_ROPE] | rope_allowed)
@@ -451,20 +453,38 @@ module vpu_sequencer (
     logic host_table;
     logic host_state;
     logic host_stats;
+    logic host_stats_merge;
     logic gain_taken;
     logic table_taken;
     logic state_taken;
     logic stats_taken;
 
-    assign host_grant = host_req;
+    // The statistics store is the exception. Final statistics cannot be held
+    // back, so a host access waits while a write-back is requested or a
+    // finish falls within the four cycles of a merge. The write of a merge
+    // never waits.
+    logic softmax_finish_due;
+
+    assign softmax_finish_due = stage_softmax_finish | ((stage_softmax_valid[8:6] & stage_softmax_last[8:6]) != 3'd0);
+    assign host_stats_wait = host_req & (host_select == 2'd3) & (softmax_write_req | softmax_finish_due) & ~host_stats_merge;
+
+    assign host_grant = host_req & ~host_stats_wait;
     assign host_gain = host_req & (host_select == 2'd0);
     assign host_table = host_req & (host_select == 2'd1);
     assign host_state = host_req & (host_select == 2'd2);
-    assign host_stats = host_req & (host_select == 2'd3);
+    assign host_stats = host_grant & (host_select == 2'd3);
     assign gain_taken = (host_req | host_lock) & (host_select == 2'd0);
     assign table_taken = (host_req | host_lock) & (host_select == 2'd1);
     assign state_taken = (host_req | host_lock) & (host_select == 2'd2);
-    assign stats_taken = (host_req | host_lock) & (host_select == 2'd3);
+    assign stats_taken = host_stats | host_stats_merge;
+
+    // Merge on the statistics store, from its read grant to its write grant
+    always_ff @(posedge clk) begin
+        if (rst)
+            host_stats_merge <= 1'b0;
+        else
+            host_stats_merge <= host_lock & (host_stats_merge | host_stats) & ~(host_stats & host_write);
+    end
 
     // -----------------------------------------------------------------------
     // Beat take
@@ -497,13 +517,16 @@ module vpu_sequencer (
 
     // A continued split loads the stored statistics into both loops in an
     // idle cycle, so its first beat never follows a SOFTMAX beat directly.
-    assign softmax_ready = credit_available & (~current_first | admitted_new[0] | (softmax_loaded[admitted_index[0]] & ~stage_softmax_valid[1]));
+    // The last beat also takes the budget of its END record.
+    assign softmax_ready = credit_available & (~current_first | admitted_new[0] | (softmax_loaded[admitted_index[0]] & ~stage_softmax_valid[1]))
+                         & (~current_last | softmax_end_room);
 
     assign take_rmsnorm = beat_valid & current_rmsnorm & rmsnorm_ready;
     assign take_load_gain = beat_valid & current_load_gain & load_gain_ready;
     assign take_rope = beat_valid & current_rope & rope_ready;
     assign take_softmax = beat_valid & current_softmax & softmax_ready;
     assign beat_take = take_rmsnorm | take_load_gain | take_rope | take_softmax;
+    assign softmax_end_reserve = take_softmax & current_last;
 
     assign slot_lookup_slot = admitted_slot[0];
     assign slot_lookup_word = beat_index[3:0];
@@ -734,7 +757,7 @@ module vpu_sequencer (
         stage_softmax_last <= {stage_softmax_last[7:1], current_last};
         stage_softmax_new <= {stage_softmax_new[6:1], admitted_new[0]};
         stage_softmax_index[1] <= admitted_index[0];
-        for (int stage = 2; stage <= 9; stage++)
+        for (int stage = 2; stage <= 7; stage++)
             stage_softmax_index[stage] <= stage_softmax_index[stage - 1];
         stage_softmax_mask[1] <= take_mask;
         for (int stage = 2; stage <= 6; stage++)
@@ -818,7 +841,6 @@ module vpu_sequencer (
     end
 
     assign softmax_finish = stage_softmax_finish;
-    assign softmax_finish_index = stage_softmax_index[9];
 
     assign group_valid = stage_softmax_valid[3];
     assign group_first = stage_softmax_first[3];

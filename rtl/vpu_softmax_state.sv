@@ -10,18 +10,21 @@ module vpu_softmax_state (
     output logic        admit_allowed,
     input  logic        admit,
     input  logic        admit_new,
-    output logic [1:0]  admit_index,
-    output logic [3:0]  loaded,
+    output logic [2:0]  admit_index,
+    output logic [5:0]  loaded,
     output logic        empty,
 
-    input  logic [1:0]  max_load_index,
+    input  logic        end_reserve,
+    output logic        end_room,
+
+    input  logic [2:0]  max_load_index,
     output logic [15:0] max_load_value,
-    input  logic [1:0]  sum_load_index,
+    input  logic        sum_load,
+    input  logic [2:0]  sum_load_index,
     output logic [31:0] sum_load_value,
     output logic [15:0] sum_load_max,
 
     input  logic        finish,
-    input  logic [1:0]  finish_index,
     input  logic [31:0] finish_sum,
     input  logic [15:0] finish_max,
 
@@ -47,80 +50,115 @@ module vpu_softmax_state (
     output logic        busy
 );
 
-    localparam int SLOTS = 4;
+    // A one-beat split holds its entry for twelve cycles from admission to
+    // write-back, and a continued split holds its slot for about eleven
+    // cycles from admission to the sum load, at one every two cycles.
+    localparam int ENTRIES    = 13;
+    localparam int SLOTS      = 6;
+    localparam int RESULTS    = 8;
+    localparam int END_BUDGET = 6;
 
     localparam logic [3:0] TYPE_RESCALE = 4'd1;
     localparam logic [3:0] TYPE_END     = 4'd2;
 
     // -----------------------------------------------------------------------
-    // Descriptors between admission and write-back
+    // Entries between admission and write-back
     // -----------------------------------------------------------------------
 
-    logic [SLOTS-1:0] slot_valid;
-    logic [SLOTS-1:0] slot_finished;
-    logic [7:0]       slot_entry [SLOTS];
-    logic [31:0]      slot_sum [SLOTS];
-    logic [15:0]      slot_max [SLOTS];
-    logic [1:0]       head;
-    logic [1:0]       tail;
-    logic [2:0]       pending_end;
-    logic             entry_match;
-    logic             read_pending;
-    logic [1:0]       read_index;
-    logic             write_done;
+    logic [ENTRIES-1:0] entry_valid;
+    logic [7:0]         entry_number [ENTRIES];
+    logic [3:0]         entry_head;
+    logic [3:0]         entry_tail;
+    logic               entry_match;
+    logic               slot_room;
+    logic               read_pending;
+    logic               write_done;
 
-    assign admit_index = tail;
-    assign empty = (slot_valid == '0);
+    assign empty = (entry_valid == '0);
 
     always_comb begin
         entry_match = 1'b0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            entry_match = entry_match | (slot_valid[slot] & (slot_entry[slot] == query_entry));
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            entry_match = entry_match | (entry_valid[entry] & (entry_number[entry] == query_entry));
         end
     end
 
-    // One statistics read is outstanding at a time, and every admitted
-    // descriptor keeps its END record budget until the record is taken.
-    assign admit_allowed = ~slot_valid[tail] & ~entry_match & ~read_pending & (pending_end < 3'(SLOTS));
+    // A continued split also needs a free slot, and one statistics read is
+    // outstanding at a time.
+    assign admit_allowed = ~entry_valid[entry_tail] & ~entry_match & (admit_new | (slot_room & ~read_pending));
 
     assign write_done = write_req & write_grant;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            slot_valid <= '0;
-            head <= 2'd0;
-            tail <= 2'd0;
+            entry_valid <= '0;
+            entry_head <= 4'd0;
+            entry_tail <= 4'd0;
         end else begin
             if (admit) begin
-                slot_valid[tail] <= 1'b1;
-                tail <= tail + 2'd1;
+                entry_valid[entry_tail] <= 1'b1;
+                entry_tail <= (entry_tail == 4'(ENTRIES - 1)) ? 4'd0 : entry_tail + 4'd1;
             end
             if (write_done) begin
-                slot_valid[head] <= 1'b0;
-                head <= head + 2'd1;
+                entry_valid[entry_head] <= 1'b0;
+                entry_head <= (entry_head == 4'(ENTRIES - 1)) ? 4'd0 : entry_head + 4'd1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
+        if (admit)
+            entry_number[entry_tail] <= query_entry;
+    end
+
+    // -----------------------------------------------------------------------
+    // END record budget
+    // -----------------------------------------------------------------------
+
+    // The budget is taken with the last beat rather than at admission. Six
+    // END records and the ten RESCALE records of the data out credits then
+    // fill the sixteen places of the scalar out buffer at most.
+    logic [2:0] pending_end;
+
+    assign end_room = (pending_end < 3'(END_BUDGET));
+
+    always_ff @(posedge clk) begin
         if (rst)
             pending_end <= 3'd0;
         else
-            pending_end <= pending_end + 3'(admit) - 3'(end_accepted);
-    end
-
-    always_ff @(posedge clk) begin
-        if (admit)
-            slot_entry[tail] <= query_entry;
+            pending_end <= pending_end + 3'(end_reserve) - 3'(end_accepted);
     end
 
     // -----------------------------------------------------------------------
     // Statistics read for a continued split
     // -----------------------------------------------------------------------
 
+    logic [2:0] slot_head;
+    logic [2:0] slot_tail;
+    logic [2:0] slot_count;
+    logic [2:0] read_index;
     logic       read_granted;
     logic [1:0] read_arriving;
-    logic [1:0] arriving_index [2];
+    logic [2:0] arriving_index [2];
+
+    assign slot_room = (slot_count != 3'(SLOTS));
+    assign admit_index = slot_tail;
+
+    // Slots are taken at admission and given back at the sum load, both in
+    // descriptor order.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_head <= 3'd0;
+            slot_tail <= 3'd0;
+            slot_count <= 3'd0;
+        end else begin
+            if (admit & ~admit_new)
+                slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
+            if (sum_load)
+                slot_head <= (slot_head == 3'(SLOTS - 1)) ? 3'd0 : slot_head + 3'd1;
+            slot_count <= slot_count + 3'(admit & ~admit_new) - 3'(sum_load);
+        end
+    end
 
     assign read_req = read_pending;
     assign read_granted = read_pending & read_grant;
@@ -135,8 +173,8 @@ module vpu_softmax_state (
     end
 
     always_ff @(posedge clk) begin
-        if (admit) begin
-            read_index <= tail;
+        if (admit & ~admit_new) begin
+            read_index <= slot_tail;
             read_addr <= query_entry;
         end
     end
@@ -157,38 +195,26 @@ module vpu_softmax_state (
         if (rst) begin
             loaded <= '0;
         end else begin
-            if (admit)
-                loaded[tail] <= admit_new;
+            if (admit & ~admit_new)
+                loaded[slot_tail] <= 1'b0;
             if (read_arriving[1])
                 loaded[arriving_index[1]] <= 1'b1;
         end
     end
 
     // -----------------------------------------------------------------------
-    // Running values
+    // Stored statistics
     // -----------------------------------------------------------------------
 
     // A slot holds the stored statistics until its first group has loaded
-    // them, and the final ones from its last group until the write-back.
+    // them into the sum loop.
+    logic [31:0] slot_sum [SLOTS];
+    logic [15:0] slot_max [SLOTS];
+
     always_ff @(posedge clk) begin
         if (read_arriving[1]) begin
             slot_sum[arriving_index[1]] <= read_data[31:0];
             slot_max[arriving_index[1]] <= read_data[47:32];
-        end
-        if (finish) begin
-            slot_sum[finish_index] <= finish_sum;
-            slot_max[finish_index] <= finish_max;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            slot_finished <= '0;
-        end else begin
-            if (admit)
-                slot_finished[tail] <= 1'b0;
-            if (finish)
-                slot_finished[finish_index] <= 1'b1;
         end
     end
 
@@ -200,10 +226,49 @@ module vpu_softmax_state (
     // Write-back, oldest first
     // -----------------------------------------------------------------------
 
+    // Final statistics queue in finish order, which is the order of the
+    // entries. A statistics read for a continued split goes ahead of the
+    // write-backs while two places are free, because a run of continued
+    // splits needs the port in every cycle and would otherwise wait for the
+    // write-backs of the splits before it. A finish never waits, and the
+    // host is let into the store only when no finish is due within its
+    // four-cycle merge, so the queue never overflows.
+    logic [31:0]                 result_sum [RESULTS];
+    logic [15:0]                 result_max [RESULTS];
+    logic [$clog2(RESULTS)-1:0]  result_head;
+    logic [$clog2(RESULTS)-1:0]  result_tail;
+    logic [$clog2(RESULTS):0]    result_count;
+    logic                        result_pending;
+    logic                        read_first;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            result_head <= '0;
+            result_tail <= '0;
+            result_count <= '0;
+        end else begin
+            if (finish)
+                result_tail <= result_tail + 1'b1;
+            if (write_done)
+                result_head <= result_head + 1'b1;
+            result_count <= result_count + ($clog2(RESULTS)+1)'(finish) - ($clog2(RESULTS)+1)'(write_done);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (finish) begin
+            result_sum[result_tail] <= finish_sum;
+            result_max[result_tail] <= finish_max;
+        end
+    end
+
+    assign result_pending = (result_count != '0);
+    assign read_first = read_pending & (result_count <= ($clog2(RESULTS)+1)'(RESULTS - 2));
+
     // Bits 63:48 are written as zero, the same as the first write of a split
-    assign write_req = slot_valid[head] & slot_finished[head];
-    assign write_addr = slot_entry[head];
-    assign write_data = {16'd0, slot_max[head], slot_sum[head]};
+    assign write_req = result_pending & ~read_first;
+    assign write_addr = entry_number[entry_head];
+    assign write_data = {16'd0, result_max[result_head], result_sum[result_head]};
 
     // -----------------------------------------------------------------------
     // RESCALE and END records
