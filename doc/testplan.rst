@@ -18,9 +18,11 @@ Icarus (``-g2012``). It uses no classes, no DPI and no file writes.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (1.0 ns if absent).
 ``fabric_clk`` runs at 2.5 ns and starts 0.37 ns after the core clock, so the
-two clocks never share an edge. Outputs are sampled on the rising edge, and
-inputs change 0.1 ns (core) or 0.2 ns (fabric) after it, which keeps gated
-clocks inside the design clear of races with the testbench.
+two clocks never share an edge. With ``+fabric_stretch``, a share of the
+fabric cycles chosen at random lasts 2.55 ns, so the phase between the clocks
+drifts as between two free-running oscillators. Outputs are sampled on the
+rising edge, and inputs change 0.1 ns (core) or 0.2 ns (fabric) after it,
+which keeps gated clocks inside the design clear of races with the testbench.
 
 1.1 Test cases
 --------------
@@ -77,6 +79,8 @@ Kind  Operation
 13    read STATUS until BUSY is clear, at most 400 times
 14    hold ``in_valid`` low for the given number of cycles before the beat given
       in the address field
+20    power-up reset sequence of section 2.4
+21    mid-run reset sequence of section 2.4
 ===== =========================================================================
 
 The testbench checks that every file holds exactly the number of items in
@@ -121,8 +125,8 @@ Each run is chosen with ``+test``, and the stall settings apply to every phase
 of the run. The stalls run defaults to 25% on every port, the out_stall run to
 50% on data out with a 700-cycle stall every 2,500 cycles, and the
 reset_fabric run to 10% on data in and data out. Other runs have no stalls by
-default, and the loop and workload runs refuse any. The plusargs are listed
-below.
+default, and the loop, short_splits and workload runs refuse any. The plusargs
+are listed below.
 
 ====================== ===========================================================================
 Plusarg                Use
@@ -137,6 +141,8 @@ Plusarg                Use
 ``+scal_stall=P``      percent of cycles with ``scal_ready`` low
 ``+out_hold=N``        length of a long ``out_ready`` stall in cycles
 ``+out_hold_every=N``  cycles from the start of one long stall to the next
+``+fabric_stretch=P``  percent of fabric cycles that last 2.55 ns, 15 in the reset order case and
+                       0 elsewhere
 ====================== ===========================================================================
 
 2 Runs
@@ -161,6 +167,11 @@ Run Plusargs
 11  ``+test=loop``
 12  ``+test=workload``
 === ====================================================================================
+
+The bench check of the sign-off command takes twelve runs at most, so run 3
+ends with the case ``short_splits_0`` of section 2.5 and run 9 with the case
+``reset_order_0`` of section 2.4. Each of the two cases also runs alone, with
+``+test=short_splits`` or ``+test=reset_order``.
 
 The content of each run and the design review findings that it covers are
 listed below. Findings are named by their identifiers in the Roraima-VPU
@@ -343,6 +354,70 @@ Case                   Make target      Content                                 
 The second case shows why the loop row follows LOAD_GAIN alone, because a row
 directly ahead of it can hold back one of its words.
 
+2.4 Reset order
+---------------
+
+The reset order case releases ``core_rst_n`` ahead of ``ahb_hresetn`` at
+spacings from 0 to 40 fabric cycles. The integration notes (section 6) allow
+any order and spacing once the power-up reset is over, and an access that
+starts 8 fabric cycles or more after ``core_rst_n`` is released must complete
+normally. Each reset sequence is one operation of ``ahb.hex`` and is followed
+by six transfers that must all complete OKAY with the model's data: reads of
+ID and of EPSILON at its reset value, a write and read-back of EPSILON, and a
+write and read-back of one half of a STATS word.
+
+Kind 20 is a power-up sequence, in which both resets are asserted together
+and ``core_rst_n`` is released 64 to 68 fabric cycles later. Kind 21 is a
+mid-run sequence, in which ``ahb_hresetn`` is asserted and ``core_rst_n`` is
+asserted two fabric cycles later for four fabric cycles. In both kinds,
+``ahb_hresetn`` rises 0.2 ns after the fabric edge that ends the spacing. The
+fields of the operation are listed below.
+
+======== ========= ==================================================================
+Bits     Field     Use
+======== ========= ==================================================================
+47:32    offset    time from a fabric edge to each edge of ``core_rst_n``, 200 to
+                   2,450 ps
+23:16    hold      fabric cycles with ``core_rst_n`` low, at least 64 in kind 20 and
+                   3 in kind 21
+15:8     settle    fabric cycles from the rise of ``ahb_hresetn`` to the first address
+                   phase, 0 for the first cycle with HRESETn high
+7:0      spacing   ``ahb_hresetn`` rises after fabric edge ``spacing + 1`` counted from
+                   the rise of ``core_rst_n``
+======== ========= ==================================================================
+
+The case ``reset_order_0`` takes every spacing from 0 to 40 with offsets from
+250 to 2,375 ps in steps of 125 ps, for both kinds, so ``core_rst_n`` leads
+HRESETn by 0.3 to 103 ns in steps of about 0.13 ns. Each point runs twice. The
+first access starts 10 (kind 20) or 12 (kind 21) fabric cycles after HRESETn
+rises in one pass, and as early as the rules allow in the other. That is the
+first cycle with HRESETn high, but never less than 8 fabric cycles after
+``core_rst_n`` rises, which the testbench checks in every sequence.
+In this case 15% of the fabric cycles last 2.55 ns, so each sequence meets
+the core clock at a new phase. The 2,952 sequences and their 17,712 transfers
+take 845 us of simulated time and about 4 s in Verilator. A bridge that
+starts a new episode while the far half is held in reset fails this case.
+
+2.5 Short splits
+----------------
+
+The short splits case writes statistics entries 0 to 127 and then sends 40
+one-beat SOFTMAX descriptors with NEW_SPLIT set on entries 0 to 39, followed
+by 40 with NEW_SPLIT clear on entries 64 to 103. Every source is valid and
+every sink ready throughout, and the case takes no stalls. Of the continued splits,
+15 raise the stored maximum and give a RESCALE record. Data out, records and
+the 128 entries, read once STATUS BUSY has cleared, are compared with the
+model as in every run.
+
+The run also times every run of two or more SOFTMAX descriptors with the same
+NEW_SPLIT on distinct entries. Under the vector unit specification, section 4,
+each split takes its first beat in the cycle after the last beat of the split
+before it, or one cycle later when it continues a split. The count runs from
+the first beat of the first split to the first beat of the last and must be
+met exactly, which is 39 cycles for the new splits and 78 for the continued
+ones. The testbench prints each count and then fails on the first that
+differs.
+
 3 Throughput figure
 ===================
 
@@ -378,8 +453,7 @@ The following are not checked by these runs.
   compared only while a long operation certainly runs and once it has ended.
 - The rate of rows shorter than 64 elements and the limits of the row queue.
   Such rows are checked for data only.
-- BUSY transfers, which are legal only inside a burst, and both resets held
-  at once outside the power-on reset.
+- BUSY transfers, which are legal only inside a burst.
 - The acknowledge inside the bridge cannot be seen at the ports, so the
   reset runs sweep every offset rather than aim at it.
 - Scan shift and the four-state check of control outputs, which have their own

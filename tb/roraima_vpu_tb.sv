@@ -14,13 +14,15 @@ module roraima_vpu_tb;
   localparam int  MAX_IN   = 16384;
   localparam int  MAX_OUT  = 16384;
   localparam int  MAX_SCAL = 8192;
-  localparam int  MAX_OPS  = 4096;
+  localparam int  MAX_OPS  = 32768;
 
   localparam real FABRIC_HALF_NS    = 1.25;
   localparam real FABRIC_PHASE_NS   = 0.37;
   localparam real CORE_SKEW_NS      = 0.1;
   localparam real FABRIC_SKEW_NS    = 0.2;
   localparam real CORE_RESET_NS     = 7.5;
+  localparam real FABRIC_STRETCH_NS = 0.05;
+  localparam real CORE_SETTLE_NS    = 20.0;
 
   localparam int  WATCHDOG_CYCLES   = 20000;
   localparam int  AHB_TIMEOUT       = 400;
@@ -50,6 +52,8 @@ module roraima_vpu_tb;
   localparam logic [7:0] OP_WAIT_CYCLES = 8'h12;
   localparam logic [7:0] OP_WAIT_IDLE   = 8'h13;
   localparam logic [7:0] OP_PAUSE_IN    = 8'h14;
+  localparam logic [7:0] OP_POWER_UP    = 8'h20;
+  localparam logic [7:0] OP_RESET_PAIR  = 8'h21;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -151,6 +155,8 @@ module roraima_vpu_tb;
   int    out_hold_cycles = 0;
   int    out_hold_every  = 0;
   bit    loop_mode       = 1'b0;
+  bit    split_timing    = 1'b0;
+  int    fabric_stretch  = 0;
   string case_prefix     = "";
 
   // =========================================================================
@@ -164,10 +170,25 @@ module roraima_vpu_tb;
   end
 
   // The fabric clock starts 0.37 ns late and never shares an edge with the
-  // core clock.
+  // core clock. With +fabric_stretch, that share of its cycles is 50 ps
+  // longer, so its phase against the core clock drifts as between two
+  // free-running oscillators.
+  logic [31:0] rng_fabric       = 32'h5;
+  int          fabric_stretched = 0;
+
   initial begin
     #(FABRIC_PHASE_NS);
-    forever #(FABRIC_HALF_NS) fabric_clk = ~fabric_clk;
+    forever begin
+      #(FABRIC_HALF_NS);
+      fabric_clk = 1'b1;
+      #(FABRIC_HALF_NS);
+      fabric_clk = 1'b0;
+      rng_fabric = xorshift(rng_fabric);
+      if ((rng_fabric % 100) < fabric_stretch) begin
+        fabric_stretched = fabric_stretched + 1;
+        #(FABRIC_STRETCH_NS);
+      end
+    end
   end
 
   // =========================================================================
@@ -192,7 +213,9 @@ module roraima_vpu_tb;
   logic [3:0]   out_kind  [0:MAX_OUT-1];
   logic [3:0]   out_elems [0:MAX_OUT-1];
   int           out_gate  [0:MAX_OUT-1];
+  int           in_desc   [0:MAX_IN-1];
   int           beats_before [0:MAX_DESC];
+  int           desc_first_cycle [0:MAX_DESC-1];
 
   int n_desc = 0;
   int n_in   = 0;
@@ -260,6 +283,13 @@ module roraima_vpu_tb;
   int fabric_reset_edges = 0;
   int transfer_edges     = 0;
   real core_reset_offset = 0.53;
+
+  // Reset sequences of ahb.hex
+  int    sequences         = 0;
+  int    power_up_count    = 0;
+  real   lead_least        = 1.0e9;
+  real   lead_most         = 0.0;
+  string reset_note        = "";
 
   // =========================================================================
   // Helpers
@@ -516,6 +546,7 @@ module roraima_vpu_tb;
           in_kind[in_base + b]  = op;
           in_elems[in_base + b] = (length - 8 * b >= 8) ? 4'd8 : 4'(length - 8 * b);
           in_first[in_base + b] = (b == 0);
+          in_desc[in_base + b]  = i;
           in_gap[in_base + b]   = (b == 0) ? gap : 0;
         end
         // The first full row and the first new full split are the loop
@@ -721,6 +752,8 @@ module roraima_vpu_tb;
           fail($sformatf("data in beat %0d waited %0d cycles %s", in_sent, cycle - prev_in_cycle - 1,
                          in_first[in_sent] ? "behind a descriptor of its kind" : "inside its descriptor"));
         prev_in_cycle = cycle;
+        if (in_first[in_sent])
+          desc_first_cycle[in_desc[in_sent]] = cycle;
         kind = in_kind[in_sent];
         if (in_first_cycle[kind] < 0)
           in_first_cycle[kind] = cycle;
@@ -766,6 +799,8 @@ module roraima_vpu_tb;
         loop_in_last[s]  = -1;
         loop_out_last[s] = -1;
       end
+      for (int i = 0; i < n_desc; i++)
+        desc_first_cycle[i] = -1;
       in_pause_beat = -1;
       in_pause_left = 0;
       streams_on    = 1'b1;
@@ -1025,6 +1060,63 @@ module roraima_vpu_tb;
     fail($sformatf("%s: STATUS BUSY still set after %0d reads", what, IDLE_POLLS));
   endtask
 
+  // Both resets with core_rst_n released first. Its edges fall offset_ps
+  // after a fabric edge, and HRESETn rises just after the fabric edge that
+  // ends the spacing. The task returns the settle count of fabric cycles
+  // after HRESETn rises, so the next address phase starts there.
+  task automatic reset_sequence(input bit power_up, input int offset_ps, input logic [31:0] setting,
+                                input string what);
+    int  spacing;
+    int  settle;
+    int  hold;
+    real offset;
+    real released;
+    real lead;
+    string kind;
+
+    spacing = setting[7:0];
+    settle  = setting[15:8];
+    hold    = setting[23:16];
+    offset  = offset_ps / 1000.0;
+    kind    = power_up ? "power-up" : "mid-run";
+    if (offset_ps < 200 || offset_ps > 2450 || hold < 3 || (power_up && hold < 64))
+      fail($sformatf("%s: reset sequence with offset %0d ps and hold %0d is outside the reset rules",
+                     what, offset_ps, hold));
+
+    ahb_hresetn = 1'b0;
+    if (!power_up) begin
+      repeat (2) @(posedge fabric_clk);
+      #(offset);
+    end
+    core_rst_n  = 1'b0;
+    core_resets = core_resets + 1;
+    repeat (hold) @(posedge fabric_clk);
+    #(offset);
+    core_rst_n = 1'b1;
+    released   = $realtime;
+
+    repeat (spacing + 1) @(posedge fabric_clk);
+    #(FABRIC_SKEW_NS);
+    ahb_hresetn = 1'b1;
+    lead        = $realtime - released;
+    repeat (settle) fabric_step();
+
+    // The next address phase is sampled at the coming edge
+    if ($realtime - released + 2.0 * FABRIC_HALF_NS < CORE_SETTLE_NS)
+      fail($sformatf("%s: the first access would start %0.2f ns after core_rst_n rises, under %0.1f ns",
+                     what, $realtime - released + 2.0 * FABRIC_HALF_NS, CORE_SETTLE_NS));
+
+    sequences = sequences + 1;
+    if (power_up)
+      power_up_count = power_up_count + 1;
+    if (lead < lead_least)
+      lead_least = lead;
+    if (lead > lead_most)
+      lead_most = lead;
+    reset_note = $sformatf(" after %s sequence %0d (core_rst_n released %0.2f ns before HRESETn, first access %0d fabric cycles after HRESETn)",
+                           kind, sequences, lead, settle);
+  endtask
+
   task automatic run_ops(input int list);
     int count;
     logic [63:0] op;
@@ -1047,7 +1139,7 @@ module roraima_vpu_tb;
       kind    = op[63:56];
       address = op[47:32];
       data    = op[31:0];
-      what    = $sformatf("%s operation %0d", list_name, i);
+      what    = $sformatf("%s operation %0d%s", list_name, i, reset_note);
       case (kind)
         OP_WRITE:       ahb_expect(1'b1, address, data, RESP_OKAY, 1'b0, '0, what);
         OP_READ:        ahb_expect(1'b0, address, '0, RESP_OKAY, 1'b1, data, what);
@@ -1075,6 +1167,8 @@ module roraima_vpu_tb;
           in_pause_left = data;
           in_pause_beat = address;
         end
+        OP_POWER_UP:    reset_sequence(1'b1, address, data, what);
+        OP_RESET_PAIR:  reset_sequence(1'b0, address, data, what);
         default:        fail($sformatf("%s: unknown kind %02h", what, kind));
       endcase
     end
@@ -1105,6 +1199,8 @@ module roraima_vpu_tb;
              case_name, n_desc, n_in, n_out, n_scal, n_pre, n_mid, n_post, $realtime);
     if (loop_mode)
       report_loop();
+    if (split_timing)
+      check_split_runs();
   endtask
 
   // The sources go quiet before the next case is loaded, because they would
@@ -1190,6 +1286,67 @@ module roraima_vpu_tb;
     groups = loop_in_end[1] - loop_in_begin[1];
     $display("loop %s: %0d of %0d groups raise the running maximum (%0.1f%%), counted by the testbench from the scores",
              loop_stream_name(1), loop_rises, groups, 100.0 * loop_rises / groups);
+  endtask
+
+  // =========================================================================
+  // Split timing
+  // =========================================================================
+
+  function automatic bit softmax_good(input logic [63:0] d);
+    return d[3:0] == 4'd4 && !descriptor_bad(d);
+  endfunction
+
+  // A run is two or more good SOFTMAX descriptors in a row with the same
+  // NEW_SPLIT and distinct entries. Each split must take its first beat in
+  // the cycle after the last beat of the one before, or one cycle later
+  // when it continues a split.
+  task automatic check_split_runs();
+    int first;
+    int last;
+    int expected;
+    int span;
+    bit distinct;
+    logic [63:0] d;
+    string kind;
+    string mismatch;
+
+    mismatch = "";
+    first    = 0;
+    while (first < n_desc) begin
+      last     = first;
+      expected = 0;
+      if (softmax_good(desc_mem[first])) begin
+        while (last + 1 < n_desc) begin
+          d = desc_mem[last + 1];
+          if (!softmax_good(d) || d[32] != desc_mem[first][32])
+            break;
+          distinct = 1'b1;
+          for (int k = first; k <= last; k++)
+            if (desc_mem[k][31:24] == d[31:24])
+              distinct = 1'b0;
+          if (!distinct)
+            break;
+          expected = expected + (desc_mem[last][16:4] + 7) / 8 + (d[32] ? 0 : 1);
+          last     = last + 1;
+        end
+      end
+      if (last > first) begin
+        if (desc_first_cycle[first] < 0 || desc_first_cycle[last] < 0)
+          fail($sformatf("SOFTMAX descriptors %0d to %0d were not all seen on data in", first, last));
+        span = desc_first_cycle[last] - desc_first_cycle[first];
+        kind = desc_mem[first][32] ? "new" : "continued";
+        $display("%s SOFTMAX splits, descriptors %0d to %0d: %0d cycles from the first beat of the first to the first beat of the last, %0d expected",
+                 kind, first, last, span, expected);
+        if (span != expected && mismatch == "")
+          mismatch = $sformatf("%s SOFTMAX splits, descriptors %0d to %0d: %0d cycles from the first beat of the first to the first beat of the last, expected exactly %0d",
+                               kind, first, last, span, expected);
+      end
+      first = last + 1;
+    end
+
+    // Every run is reported before the first mismatch fails the phase
+    if (mismatch != "")
+      fail(mismatch);
   endtask
 
   // =========================================================================
@@ -1380,17 +1537,22 @@ module roraima_vpu_tb;
     void'($value$plusargs("scal_stall=%d", scal_stall_pct));
     void'($value$plusargs("out_hold=%d", out_hold_cycles));
     void'($value$plusargs("out_hold_every=%d", out_hold_every));
-    loop_mode = test_name == "loop";
+    loop_mode    = test_name == "loop";
+    split_timing = test_name == "short_splits";
+    if (test_name == "reset_order")
+      fabric_stretch = 15;
+    void'($value$plusargs("fabric_stretch=%d", fabric_stretch));
     case_prefix = test_name;
     void'($value$plusargs("cases=%s", case_prefix));
-    if (test_name == "loop" || test_name == "workload")
+    if (test_name == "loop" || test_name == "workload" || test_name == "short_splits")
       if (in_stall_pct + desc_stall_pct + out_stall_pct + scal_stall_pct + out_hold_cycles != 0)
-        fail("the loop and workload runs take no stalls");
+        fail("the loop, short_splits and workload runs take no stalls");
 
-    rng_in   = xorshift(32'h9E37_79B9 ^ seed);
-    rng_desc = xorshift(32'h85EB_CA6B ^ (seed * 3));
-    rng_out  = xorshift(32'hC2B2_AE35 ^ (seed * 5));
-    rng_scal = xorshift(32'h27D4_EB2F ^ (seed * 7));
+    rng_in     = xorshift(32'h9E37_79B9 ^ seed);
+    rng_desc   = xorshift(32'h85EB_CA6B ^ (seed * 3));
+    rng_out    = xorshift(32'hC2B2_AE35 ^ (seed * 5));
+    rng_scal   = xorshift(32'h27D4_EB2F ^ (seed * 7));
+    rng_fabric = xorshift(32'h1656_67B1 ^ (seed * 11));
     for (int k = 1; k <= 6; k++) begin
       in_first_cycle[k]  = -1;
       in_last_cycle[k]   = -1;
@@ -1402,6 +1564,8 @@ module roraima_vpu_tb;
     $display("test %s, seed %0d, core period %0.3f ns, stalls in %0d%% desc %0d%% out %0d%% scal %0d%%, out hold %0d every %0d",
              test_name, seed, period_ns, in_stall_pct, desc_stall_pct, out_stall_pct, scal_stall_pct,
              out_hold_cycles, out_hold_every);
+    if (fabric_stretch != 0)
+      $display("fabric clock: %0d%% of cycles last %0.2f ns", fabric_stretch, 2.0 * FABRIC_HALF_NS + FABRIC_STRETCH_NS);
     if (case_prefix != test_name)
       $display("cases %s_0 onward, under the rules of run %s", case_prefix, test_name);
 
@@ -1424,6 +1588,24 @@ module roraima_vpu_tb;
       run_reset_fabric();
     else
       run_phases(case_prefix);
+
+    // Runs 3 and 9 end with the split timing and reset order cases
+    if (test_name == "softmax" && case_prefix == "softmax") begin
+      if (in_stall_pct + desc_stall_pct + out_stall_pct + scal_stall_pct + out_hold_cycles != 0)
+        fail("the softmax run times its short splits and takes no stalls");
+      split_timing = 1'b1;
+      run_phase("short_splits_0");
+    end
+    if (test_name == "reset_core") begin
+      if (!$value$plusargs("fabric_stretch=%d", fabric_stretch))
+        fabric_stretch = 15;
+      run_phase("reset_order_0");
+    end
+
+    if (sequences > 0)
+      $display("reset sequences: %0d power-up and %0d mid-run, core_rst_n released %0.2f to %0.2f ns before HRESETn, %0d fabric cycles of %0.2f ns",
+               power_up_count, sequences - power_up_count, lead_least, lead_most, fabric_stretched,
+               2.0 * FABRIC_HALF_NS + FABRIC_STRETCH_NS);
 
     if (test_name == "workload")
       report_rates(1'b1);

@@ -17,7 +17,7 @@ from model import descriptor                                      # noqa: E402
 from model.bf16 import bf16_from_float as bf16, bf16_to_float     # noqa: E402
 from model.bf16 import score_convert                              # noqa: E402
 from model.vpu import (ADDR_BADCOUNT, ADDR_EPSILON, ADDR_FLAGS, ADDR_ID,  # noqa: E402
-                       ADDR_STATUS, RECIP, Vpu, pack_beat)
+                       ADDR_STATUS, EPSILON_RESET, RECIP, Vpu, pack_beat)
 
 CASES = ROOT / "tests" / "cases"
 CASE_FOLDER = re.compile(r"[a-z_]+_[0-9]+")
@@ -39,6 +39,8 @@ WAIT_OUT    = 0x11
 WAIT_CYCLES = 0x12
 WAIT_IDLE   = 0x13
 PAUSE_IN    = 0x14
+POWER_UP    = 0x20
+RESET_PAIR  = 0x21
 
 TABLE_BASE = 0x1000
 STATE_BASE = 0x2000
@@ -857,6 +859,64 @@ def run_loop_failures():
     save_run([paused])
 
 
+# Both resets with core_rst_n released 0 to 40 fabric cycles ahead of
+# HRESETn, in steps of 125 ps. Each sequence is followed by register and
+# statistics accesses that must all complete OKAY.
+def reset_setting(spacing, settle, hold):
+    return spacing | (settle << 8) | (hold << 16)
+
+
+def run_reset_order():
+    rng = random.Random(1313)
+    vpu = Vpu()
+    case = Case("reset_order_0", vpu)
+    number = 0
+    for kind in (POWER_UP, RESET_PAIR):
+        for spacing in range(41):
+            for step in range(36):
+                # Every point runs twice, once with the first access as early
+                # as the rules allow. That is the first cycle with HRESETn
+                # high, but at least 8 fabric cycles after core_rst_n rises.
+                offset = 250 + 125 * (step // 2)
+                earliest = max(0, 8 - spacing)
+                late = 10 if kind == POWER_UP else 12
+                settle = earliest if step % 2 == 0 else max(earliest, late)
+                hold = 64 + number % 5 if kind == POWER_UP else 4
+                case.expect(kind, offset, reset_setting(spacing, settle, hold))
+                vpu.epsilon = EPSILON_RESET
+
+                case.read(ADDR_ID)
+                case.read(ADDR_EPSILON)
+                case.write(ADDR_EPSILON, rng.getrandbits(32))
+                case.read(ADDR_EPSILON)
+                address = stats_address(128 + number % 128, number % 2)
+                case.write(address, rng.getrandbits(32))
+                case.read(address)
+                number += 1
+    save_run([case])
+
+
+# New splits of one group on entries 0 to 39, then continued ones on
+# entries 64 to 103 from the stored state, timed by the short_splits run
+def run_short_splits():
+    rng = random.Random(1414)
+    case = Case("short_splits_0", Vpu())
+    stored = {}
+    for entry in range(128):
+        stored[entry] = rng.randint(-40, 40)
+        write_stats(case, entry, stored[entry], rng.randint(1 << 12, 1 << 26))
+    for entry in range(40):
+        case.add(descriptor.softmax(8, entry, True), beats_of(score_split(rng, 8)))
+    for entry in range(64, 104):
+        start = stored[entry] + rng.choice([-6, -2, -1, 0, 1, 1, 2, 4])
+        case.add(descriptor.softmax(8, entry, False), beats_of(score_split(rng, 8, start=start)))
+    case.run()
+    case.expect(WAIT_IDLE)
+    for entry in range(128):
+        read_stats(case, entry)
+    save_run([case])
+
+
 def run_workload():
     rng = random.Random(1111)
     case = Case("workload_0", Vpu())
@@ -885,7 +945,8 @@ def run_workload():
 
 
 RUNS = [run_rmsnorm, run_rope, run_softmax, run_bad_desc, run_out_stall, run_stalls,
-        run_concurrent, run_reset_core, run_reset_fabric, run_loop, run_loop_failures, run_workload]
+        run_concurrent, run_reset_core, run_reset_fabric, run_loop, run_loop_failures, run_workload,
+        run_reset_order, run_short_splits]
 
 
 def main():
