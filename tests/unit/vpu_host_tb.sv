@@ -103,6 +103,7 @@ module vpu_host_tb;
         .gain_write_blocked    (gain_write_blocked),
         .epsilon               (epsilon),
         .mem_req               (mem_req),
+        .mem_req_store         (),
         .mem_select            (mem_select),
         .mem_write             (mem_write),
         .mem_addr              (mem_addr),
