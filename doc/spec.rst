@@ -456,7 +456,8 @@ runs as follows.
   seen the far line high and its own reset has ended, then waits for the far
   line to fall.
 - The other half answers by raising its own line, and keeps it high until the
-  far line falls.
+  far line falls. The fabric half answers only a core line that comes with
+  the acknowledge (see below), so it never answers an answer.
 - A reset that arrives while a half waits for the far line to fall starts a new
   episode after that.
 - A half leaves its episode only when the far handshake line is low.
@@ -475,9 +476,11 @@ half in its own episode, waiting for the far line to rise, while the far half
 waits for that line to fall. A half in its own episode that has not seen the
 far line high, and sees it low for 32 of its own cycles, therefore takes the
 episode as answered, whether or not its own reset is still asserted. A far
-half that can answer does so within four fabric cycles. The count only ends a
-wait and never starts an episode, so only a domain reset starts one, and a
-half that is held in reset never makes the far half leave its episode early.
+half that can answer does so within four fabric cycles. A fabric clock that
+stops or starts during an episode can still leave both halves answering each
+other, so a core half that answers and sees the fabric line high for 32 core
+cycles takes the episode as its own and leaves it. These counts only end a
+wait and never start an episode, so only a domain reset starts one.
 
 6.4 Scan
 --------

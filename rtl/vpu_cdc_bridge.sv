@@ -55,7 +55,6 @@ module vpu_cdc_bridge (
     logic       acknowledge_sync;
     logic       core_status_sync;
     logic       core_down_previous;
-    logic       core_answering;
     logic       core_down;
     logic       fabric_start;
     logic       fabric_capture;
@@ -84,12 +83,13 @@ module vpu_cdc_bridge (
     // The core holds its acknowledge high through a reset of its own and low
     // while it answers a fabric reset. When it answers, the acknowledge can
     // fall one cycle after the status rises, so both must be high for two
-    // cycles before a fabric episode takes the core to be in reset.
+    // cycles before the fabric half takes the core to be in reset. A core
+    // line without the acknowledge is an answer, and the fabric half never
+    // answers an answer.
     always_ff @(posedge fabric_clk)
         core_down_previous <= core_status_sync & acknowledge_sync;
 
-    assign core_answering = (fabric_phase == PHASE_RELEASE) | ((fabric_phase == PHASE_RESET) & fabric_own_reset);
-    assign core_down = core_status_sync & (~core_answering | (acknowledge_sync & core_down_previous));
+    assign core_down = core_status_sync & acknowledge_sync & core_down_previous;
 
     // -----------------------------------------------------------------------
     // Release watchdog
@@ -163,7 +163,7 @@ module vpu_cdc_bridge (
                 default: begin
                     if (fabric_capture) begin
                         request <= 1'b0;
-                    end else if (core_status_sync) begin
+                    end else if (core_down) begin
                         request <= 1'b0;
                         fabric_phase <= PHASE_RESET;
                         fabric_status <= 1'b1;
@@ -236,9 +236,14 @@ module vpu_cdc_bridge (
     // against a fabric half in PHASE_RELEASE. A fabric line that stays low for
     // 32 core cycles of the wait is taken as the answer. A fabric half that
     // can answer does so within four fabric cycles.
+    //
+    // A fabric clock that stops or starts during an episode can leave both
+    // halves answering each other, each waiting for the other line to fall.
+    // A core half that answers and sees the fabric line high for 32 cycles
+    // therefore takes the episode as its own and leaves it.
     always_ff @(posedge clk)
-        if ((core_phase == PHASE_RESET) & core_own_reset & ~fabric_status_seen
-            & ~fabric_status_sync & ~core_release_stuck)
+        if ((core_phase == PHASE_RESET) & ~core_release_stuck
+            & (core_own_reset ? (~fabric_status_seen & ~fabric_status_sync) : fabric_status_sync))
             core_release_count <= core_release_count + 5'd1;
         else
             core_release_count <= 5'd0;
@@ -300,6 +305,8 @@ module vpu_cdc_bridge (
             case (core_phase)
                 PHASE_RESET: begin
                     fabric_status_seen <= fabric_status_seen | fabric_status_sync | core_release_stuck;
+                    if (core_release_stuck)
+                        core_own_reset <= 1'b1;
                     if (core_leave) begin
                         core_phase <= core_own_reset ? PHASE_RELEASE : PHASE_RUN;
                         core_hold <= 3'd7;
