@@ -238,17 +238,22 @@ be connected, at the pitch of the top-level grid along its length.
 
 The block has two clocks, each entering at a pin on the south edge and driving
 a tree of its own from a root buffer beside the pin. The clocks are listed
-below.
+below with the functional range that the block supports.
 
-============ ============= =========== ==================================================
-Clock        Functional    Scan shift  Use
-============ ============= =========== ==================================================
-core_clk     1.0 GHz       100 MHz     all registers but the AHB-Lite front end
-fabric_clk   400 MHz       100 MHz     AHB-Lite slave and the fabric half of the bridge
-============ ============= =========== ==================================================
+============ ========== =========================== =========== ================================================
+Clock        Functional Supported range             Scan shift  Use
+============ ========== =========================== =========== ================================================
+core_clk     1.0 GHz    up to 1.0 GHz               100 MHz     all registers but the AHB-Lite front end
+fabric_clk   400 MHz    3/8 of core_clk to 400 MHz  100 MHz     AHB-Lite slave and the fabric half of the bridge
+============ ========== =========================== =========== ================================================
 
 The two clocks are asynchronous to each other. The block crosses between them
-in its own bridge, so the top level needs no relation between them.
+in its own bridge, so the top level needs no phase relation between them.
+Their frequencies must keep to the ranges above, and with ``core_clk`` at
+1.0 GHz ``fabric_clk`` must run at 375 MHz or more (Roraima-VPU vector unit
+specification, section 6.1). ``fabric_clk`` may stop between AHB-Lite
+transfers while neither reset is asserted. The 8 ``fabric_clk`` cycles after a
+core reset (section 6) count only cycles in which the clock runs.
 
 .. begin generated clocks: run F14, sign-off run RL1
 
@@ -355,7 +360,10 @@ The resets are listed below.
 Reset         Clock         Behaviour
 ============= ============= =========================================================
 core_rst_n    asynchronous  active low, synchronized by two flops, so the core domain
-                            enters and leaves reset two core_clk edges after the pin
+                            enters and leaves reset two core_clk edges after the pin.
+                            The core ports are low from the third core_clk edge
+                            after the fall, and a descriptor or data in beat taken
+                            at that edge is lost.
 ahb_hresetn   fabric_clk    active low (HRESETn), sampled like any AHB-Lite input,
                             and the slave accepts a transfer in its first cycle high
 ============= ============= =========================================================

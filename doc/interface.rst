@@ -133,17 +133,24 @@ read-only register, or a refused gain write, ends with a two-cycle ERROR
 response. Size and alignment are checked in the fabric domain, and the other
 ERROR cases in the core domain. IDLE and BUSY transfers get a zero-wait OKAY
 response. Every other transfer waits for the core domain, with the data phase
-lengths below (up to 3 cycles more where a synchronizer resolves late).
+lengths below at 1.0 GHz and 400 MHz. Synchronizers that resolve late add up
+to 3 cycles to a transfer, or up to 4 to the first transfer after a fabric
+reset.
 
-=========================================== ==================
+=========================================== ===================
 Transfer                                    Data phase (cycles)
-=========================================== ==================
+=========================================== ===================
 register read or write                      7
 memory read                                 8 to 9
 memory write (read, merge, write)           9
+ERROR decided in the core domain            8
 size or alignment ERROR                     2
 ERROR while the core domain is in reset     4 at most
-=========================================== ==================
+first transfer after a fabric reset         up to 5 more than above
+=========================================== ===================
+
+An access to STATS waits longer while SOFTMAX descriptors run, for their
+statistics write-backs (Roraima-VPU vector unit specification, section 5).
 
 The address map is given below.
 
@@ -151,7 +158,7 @@ The address map is given below.
 Address           Name      Contents
 ================= ========= =========================================================
 0x0000            ID        read only, ``0x52560108``
-0x0004            STATUS    read only: bit 0 BUSY (a descriptor queued or running)
+0x0004            STATUS    read only: bit 0 BUSY, 1 from a descriptor's acceptance until its last beat and record have been taken and its write-backs are done
 0x0008            FLAGS     bit 0 BAD_DESC, bit 1 DENOM_SAT, bit 2 GAIN_REFUSED; a write of 1 clears
 0x000C            BADCOUNT  bad descriptors since reset, 16 bits, saturating; any write clears
 0x0010            EPSILON   bits 15:0, BF16, reset value ``0x3728``
@@ -185,22 +192,23 @@ before a ROPE uses it.
 
 Where two requests meet on one address or resource, the outcome is as follows.
 
-============================================ =========================================================
-Case                                         Outcome
-============================================ =========================================================
-AHB-Lite write to GAIN, RMSNORM or           ERROR, no effect, GAIN_REFUSED set
-LOAD_GAIN queued or running
-AHB-Lite read of GAIN during RMSNORM         returns the stored word; pass 2 waits one cycle
-AHB-Lite access to TABLE, STATE or STATS     lands between two accesses of the operation; the
-word that a running operation uses           operation sees either value (order free)
-AHB-Lite write merge against LOAD_GAIN       cannot occur, the write is refused
-Two SOFTMAX on one entry                     the later one waits for the earlier write-back
-SOFTMAX_FINAL and SOFTMAX on its entries     earlier SOFTMAX included, later ones excluded
-ROPE and ROPE_ADVANCE on one slot            descriptor order
-LOAD_GAIN and RMSNORM                        descriptor order
-FLAGS set by the core in the cycle of a      the flag stays set
-write that clears it
-BADCOUNT increment in the cycle of a write   the count is cleared, the increment is lost
-EPSILON written while an RMSNORM is queued   the row uses either value (order free)
-or running
-============================================ =========================================================
+======================================================= ==========================================================
+Case                                                    Outcome
+======================================================= ==========================================================
+AHB-Lite write to GAIN, RMSNORM or LOAD_GAIN pending    ERROR, no effect, GAIN_REFUSED set, from the acceptance of
+                                                        the descriptor until the RMSNORM's pass 2 has read its
+                                                        last gain word or the LOAD_GAIN has written its last word
+AHB-Lite read of GAIN during RMSNORM                    returns the stored word; pass 2 waits one cycle
+AHB-Lite access to a TABLE, STATE or STATS word in use  lands between two accesses of the operation, which sees
+                                                        either value (order free). This covers a queued operation,
+                                                        because operations read these words when they run, not
+                                                        when they are accepted.
+AHB-Lite write merge against LOAD_GAIN                  cannot occur, the write is refused
+Two SOFTMAX on one entry                                the later one waits for the earlier write-back
+SOFTMAX_FINAL and SOFTMAX on its entries                earlier SOFTMAX included, later ones excluded
+ROPE and ROPE_ADVANCE on one slot                       descriptor order
+LOAD_GAIN and RMSNORM                                   descriptor order
+FLAGS set by the core in the cycle of a clearing write  the flag stays set
+BADCOUNT increment in the cycle of a write              the count is cleared, the increment is lost
+EPSILON written while an RMSNORM is queued or running   the row uses either value (order free)
+======================================================= ==========================================================

@@ -18,9 +18,10 @@ with eight lanes and nine single-port SRAM macros.
 
 The unit is driven by 64-bit descriptors. Streamed operations move their
 elements through the 128-bit data ports at one group of eight elements per
-cycle. Scalar operations run in the background on the scalar unit and report on
-the 32-bit scalar port. The ports, descriptor fields, records and registers are
-given in the interface specification (Roraima-VPU interface, sections 2 to 6).
+cycle. Scalar operations run in the background on the scalar unit.
+SOFTMAX_FINAL reports on the 32-bit scalar port, and ROPE_ADVANCE gives no
+record. The ports, descriptor fields, records and registers are given in the
+interface specification (Roraima-VPU interface, sections 2 to 6).
 
 1.1 Operations
 --------------
@@ -116,8 +117,7 @@ only the last group of a descriptor is masked.
 Each valid element is then packed against ``M_k``:
 
 1. ``t = S - M_k * 2^16``, formed exactly (33 bits, at most ``2^16 - 1``),
-   ``n = t >> 16`` (at most 0) and ``f = t & 0xFFFF``. Any ``n <= -127``
-   gives ``0x0000``.
+   ``n = t >> 16`` (at most 0) and ``f = t & 0xFFFF``.
 2. ``i = f >> 11`` and ``w = f & 0x7FF``.
    ``p = T[i] + (((T[i+1] - T[i]) * w) >> 11)``, with the table
    ``T[j] = round(2^15 * 2^(j/32))`` for ``j = 0 .. 32`` (``T[0] = 32768``,
@@ -243,12 +243,14 @@ The first output beat of a row leaves about 51 cycles after its last input
 beat. The row queue holds up to sixteen rows between their last input beat and
 the end of their pass 2, and four of them can wait for their scale at once.
 The scalar unit interleaves the chains of those four rows on its pipelined
-multiplier, at seven issues a row. A stream of rows therefore runs at eight
-elements per cycle when each row covers a quarter of the scale latency, which
-holds for rows of 128 elements and more. Rows of 64 elements run at about 7.6
-elements per cycle (bench run of 64-element rows), and shorter rows at about
-``8n / 68`` elements per cycle, because four chains of about 34 cycles each
-are then in flight and the single multiplier sets the rate.
+multiplier, at seven issues a row, so the scale latency holds back no row of
+128 elements or more. A row that directly follows another can still lose one
+input cycle, when one of its writes meets a pass 2 read of an earlier row in
+the same row store macro (section 5). While data out takes every beat, a row
+of ``n >= 128`` elements therefore takes its ``n / 8`` beats in at most
+``n / 8 + 1`` cycles. Rows of fewer than 128 elements run at about ``8n / 68``
+elements per cycle, because four chains of about 34 cycles each are then in
+flight and the single multiplier sets the rate.
 
 3.2 LOAD_GAIN
 -------------
@@ -292,7 +294,8 @@ group of a continued split, above the stored one), a RESCALE record with ``k``
 and the rise goes to scalar out, and data beat ``k`` is not offered on data out
 until that record has been accepted. After the last group an END record gives
 the group count and the final maximum, and the entry's ``Ms`` and ``A`` are
-written back.
+written back. The write-back can follow the END record, and a read of the
+entry returns the new values once STATUS.BUSY is 0.
 
 3.5 ROPE_ADVANCE
 ----------------
@@ -367,18 +370,23 @@ The access rules are as follows.
   out does. When the writer and the reader address one macro in the same
   cycle, the read goes first and the write waits in a one-word register, and
   ``in_ready`` falls for a cycle if that register is still full.
-- Gain store. LOAD_GAIN follows section 3.2. An AHB-Lite write to the gain
-  store while any RMSNORM or LOAD_GAIN is queued or running is refused with an
-  ERROR response, has no effect, and sets the GAIN_REFUSED flag. It never
-  waits.
+- Gain store. LOAD_GAIN follows section 3.2. From the acceptance of an
+  RMSNORM or LOAD_GAIN descriptor until the RMSNORM's pass 2 has read its last
+  gain word, or the LOAD_GAIN has written its last word, an AHB-Lite write to
+  the gain store is refused. It ends with an ERROR response, has no effect,
+  sets the GAIN_REFUSED flag and never waits. Gain writes are taken again
+  while the last beats of the RMSNORM may still wait on data out.
 - Cos/sin table and recurrence store. As section 4.
 - Statistics store. As section 4.
 - AHB-Lite access. An access to a memory takes its port ahead of the
   operations, which wait one cycle. A 32-bit write into a wider word is a read,
   merge and write, and the arbiter holds the macro from the read to the write.
-  An AHB-Lite access to a word that a running operation also uses lands
-  between two of its accesses, so which value the operation sees is not
-  defined.
+  The statistics store is the exception, because a SOFTMAX finish cannot wait.
+  An access to it waits while a SOFTMAX write-back is requested or a SOFTMAX
+  finishes within the next four cycles, and no SOFTMAX is admitted while it
+  waits.
+  The outcome of an access to a word that an operation also uses is given in
+  the Roraima-VPU interface, section 6.
 
 6 Clocks, resets and scan
 =========================
@@ -391,6 +399,13 @@ The access rules are as follows.
 and the fabric half of ``vpu_cdc_bridge``. The only crossings are the bridge's
 request and acknowledge (two-flop synchronizers), the address, write data,
 read data and response that they qualify, and each domain's reset status.
+
+The block is timed for ``core_clk`` up to 1.0 GHz and ``fabric_clk`` up to
+400 MHz. The two clocks need no phase relation, but ``fabric_clk`` must run at
+3/8 of ``core_clk`` or more (375 MHz against 1.0 GHz), because each level of
+the core status lasts eight core cycles (section 6.3) and must outlast three
+fabric cycles for the fabric half to see it. The bridge's cycle counts in this
+specification and in the interface hold at 1.0 GHz and 400 MHz.
 
 Each lane has its own clock gate (``ICGx1``), enabled while the lane has work
 in any of its stages, with its test enable driven by ``scan_en``. Each of the
@@ -418,9 +433,11 @@ qualified by a reset control bit.
 
 What a reset of one domain alone does is given below.
 
-- Core domain in reset: ``in_ready`` and ``desc_ready`` are low, ``out_valid``
-  and ``scal_valid`` are low, and every queued descriptor, beat and record is
-  lost. AHB-Lite transfers complete with an ERROR response and no effect.
+- Core domain in reset: ``in_ready``, ``desc_ready``, ``out_valid`` and
+  ``scal_valid`` are low from the third ``core_clk`` edge after ``core_rst_n``
+  falls, where the synchronized reset acts. Every queued descriptor, beat and
+  record is lost, and so is a descriptor or data in beat taken at that edge.
+  AHB-Lite transfers complete with an ERROR response and no effect.
   Registers and memories keep no guaranteed value apart from the reset values
   of the registers.
 - Fabric domain in reset: the slave drives ``ahb_hreadyout`` high and
@@ -462,7 +479,7 @@ runs as follows.
   episode after that.
 - A half leaves its episode only when the far handshake line is low.
 - Every level of ``core_status`` lasts at least 8 core cycles, so the fabric
-  half sees every change.
+  half sees every change (section 6.1).
 - The core half holds ``acknowledge`` high while its own domain is in reset,
   and low while it answers a fabric reset. The fabric half takes the core as
   in reset only when its status and the acknowledge are both high for two

@@ -107,8 +107,9 @@ handshake                 ``out_valid``, ``scal_valid`` and their data hold unti
 data in                   ``in_ready`` is low whenever every descriptor taken so far has all its beats
                           (interface, section 2)
 core reset                ``in_ready``, ``desc_ready``, ``out_valid`` and ``scal_valid`` are low from the
-                          fourth core edge after ``core_rst_n`` falls to the second edge after it rises
-                          (vector unit specification, section 6.2)
+                          third core edge after ``core_rst_n`` falls to the second edge after it rises,
+                          sampled ahead of each edge from the fourth on (vector unit specification,
+                          section 6.2)
 AHB-Lite responses        OKAY or ERROR as the operation expects, read data where compared, every ERROR in
                           two cycles, completion within 400 fabric cycles (interface, section 5)
 idle bus                  HREADYOUT high and HRESP low with no transfer, and in a fabric reset from its
