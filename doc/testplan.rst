@@ -190,13 +190,14 @@ Run Content                                                                Findi
     4,096-element row; EPSILON of zero and of -1.0; under zero EPSILON,
     rows of 8 and 64 elements with INVLEN of 1 to 40,000, so the low
     bits of the mean product reach the scale
-2   STATE and TABLE by AHB-Lite; every length class on one slot; two       DR-4, DR-13,
-    advances of one slot around its heads; a slot change during an         R2-5
-    advance; RMSNORM rows while an advance runs; the first head of a slot
-    paused for 600 cycles in mid-head with the next advance of that slot
-    queued; three heads admitted, the second on the slot of a queued
-    advance, while the first pauses for 600 cycles on words held in the
-    slot registers
+2   STATE and TABLE by AHB-Lite; STATS entries 1, 50, 126 and 200 read     DR-4, DR-13,
+    back after STATE, TABLE and GAIN writes to words of those indices;     R2-5
+    every length class on one slot; two advances of one slot around its
+    heads; a slot change during an advance; RMSNORM rows while an advance
+    runs; the first head of a slot paused for 600 cycles in mid-head with
+    the next advance of that slot queued; three heads admitted, the second
+    on the slot of a queued advance, while the first pauses for 600 cycles
+    on words held in the slot registers
 3   one-group SOFTMAX on entries X, Y, X with SOFTMAX_FINAL behind; an     DR-3, DR-5,
     entry evicted and revisited; one head in four splits and the final     R2-2, R2-3,
     right after the last; continued splits from stored and AHB-Lite        R2-4
@@ -463,21 +464,20 @@ The following are not checked by these runs.
 5 Mutation survivors
 ====================
 
-The mutation run of the sign-off command left seven survivors, which were
-each read against the RTL to find what they change at the ports. Three are
-now caught by stimulus added for them. Three are proved equivalent by the
-formal proofs of section 5.1, and one changes only a cycle that the
-specification does not fix (section 5.2). The sign-off command's own proof
-left the three equivalent mutants undecided, and it does not read the proofs
-of this section, so its mutation run still counts four survivors.
+The mutation run ``signoff run signoff/roraima_vpu.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit d1133b5, with the run 2
+stimulus and the proofs of this section added to it, caught 28 of the 30
+mutants of the main draw (93.3%), with two more proved equivalent by the
+command, and all 20 of the control draw (100%). The mutation check took
+192 s. Before the run 2 stimulus was added, ``signoff run
+signoff/roraima_vpu.toml --only coverage,mutants -j 4`` at commit d1133b5
+caught the same 28 of 30 but only 19 of the 20 control mutants (95%), and
+number 103 of the control draw survived.
 
-The mutation run ``signoff run signoff/roraima_vpu.toml --only mutants -j 3``
-at commit 140890f caught 27 of the 30 mutants of the main draw, with two more
-proved equivalent by the command, and 19 of the 20 of the control draw, in
-432 s. The same run at commit 25682c3 (``-j 4``, 347 s), whose RTL and bench
-are the same, gave the same result. The survivors of both are numbers 2, 4
-and 26 of the main draw and 107 of the control draw, which are the ones
-marked below.
+The two survivors of the main draw are numbers 2 and 26. Both are proved
+equivalent by the formal proofs of section 5.1. The sign-off command left
+them undecided, and it does not read the proofs of this section, so its
+mutation run still counts them.
 
 The survivors, their effect and their status are given below.
 
@@ -490,40 +490,30 @@ and phase terms of             waits in a reset episode, but only while         
                                in PHASE_RUN, where ``write_data`` is loaded
                                again, so the core half always takes the value
                                loaded as the request rose.
-4: ``vpu_softmax_state``,      ``read_index`` changes only when a SOFTMAX is      proved
-``arriving_index[1]`` read as  admitted, and none is admitted while a             equivalent
-``arriving_index[0]`` for      statistics read is pending, so both stages hold
-``slot_max``                   the same index whenever read data arrives.
-``vpu_scalar_multiplier``,     Every product is off by 2^15. With the usual       caught by
-bit 15 of ``level3_rows[1]``   INVLEN the mean product is above 2^40, and the     run 1
-inverted                       other products are shifted right by 30 or 31, so
-                               the error is truncated away. Run 1 adds rows
-                               under zero EPSILON with INVLEN of 1 to 40,000,
-                               which keep the mean product small.
 26: ``vpu_clock_gate``,        The word loads on the falling edge before the      proved
 clock of the gate of slot      rising edge at which it would load, with the       equivalent
 register word 2 inverted       same enable and data. In that cycle the lanes      with
                                take the table data, not the register.             ``scan_en``
                                                                                   low
-``vpu_sequencer``,             With three descriptors admitted, a ROPE_ADVANCE    caught by
-``rope_on_head_slot`` after    starts while the ROPE at position 0 or 1 still     run 2
-position 1 inverted            reads its slot. Run 2 adds a case in which the
-                               second admitted head uses the slot of the queued
-                               advance while the first pauses on held words, so
-                               the advance can rewrite the slot before that
-                               head reads it.
-107: ``vpu_sequencer``,        After a LOAD_GAIN, the next descriptor of another  survives
-``store_valid`` left out of    kind is admitted while the last gain word still
-``drained``                    waits in the store register, one cycle earlier
-                               than in the RTL or more while AHB-Lite holds the
-                               gain store. Only the cycles in which ``in_ready``
-                               and ``desc_ready`` rise change (section 5.2).
-``vpu_sequencer``,             RMSNORM, LOAD_GAIN and SOFTMAX wait for a running  caught by
-``~head_kind[KIND_ROPE]``      ROPE_ADVANCE whose slot equals their unused bits   run 11
-stuck at 0 in ``admit``        23:20. Run 11 adds new SOFTMAX splits behind an
-                               advance with its slot in those bits, and requires
-                               them to follow without a gap (section 2.3).
+103: ``vpu_sequencer``,        Every granted AHB-Lite access to GAIN, TABLE or    caught by
+``host_select == 2'd3`` stuck  STATE also enables the statistics store with the   run 2
+at 1 in ``host_stats``         host's write flag, word index and data. A write
+                               then overwrites the STATS entry named by the low
+                               eight bits of the word index with the low 64 bits
+                               of the merged word, and SOFTMAX write-backs and
+                               statistics reads wait during the access. Run 2
+                               writes STATS entries 1, 50, 126 and 200 before
+                               STATE, TABLE and GAIN writes to words of those
+                               indices, and reads the entries back.
 ============================== ================================================== ===========
+
+The mutant of survivor 103 was also applied by hand to a copy of the
+RTL. Run 2 of that copy (``scripts/bench.sh +test=rope``) failed on the
+first read-back, as shown below, and the same run passed on the RTL.
+
+.. code-block:: text
+
+   BENCH FAIL ahb.hex operation 341: read 3008 gave 2294501f expected 12345678 [rope_0,  8741.820 ns]
 
 5.1 Equivalence proofs
 ----------------------
@@ -541,18 +531,19 @@ PASS and after 900 s without a verdict. The miters and their scripts are in
 
 A proof holds only under the assumptions that its miter states. They are
 given below with the engine and the run time of each proof, from ``make
-mutant-proofs`` at commit 15c964c, where all three passed.
+mutant-proofs`` at commit d1133b5 with the changes of this section, where
+both passed.
 
 =================== ============================================================ ==================
 Mutant              Assumptions                                                  Engine and time
 =================== ============================================================ ==================
 ``fabric_start``    Each domain's inputs change only as its own clock rises.     k-induction
                     The two clocks never rise together, and ``core_clk`` rises   (yices), depth 16,
-                    two or three times in every ``fabric_clk`` period, which     12 s
-                    holds for 1.0 GHz against 400 MHz at any phase.
-``slot_max`` index  A SOFTMAX is admitted only while ``admit_allowed`` is high.  PDR (ABC), 12 s
-                    The sequencer's ``softmax_allowed`` includes that signal.
-``vpu_clock_gate``  Each formal step is half a ``core_clk`` cycle, and the       PDR (ABC), 96 s
+                    two or three times in every ``fabric_clk`` period. That      4 s
+                    holds at any phase for a 1.0 GHz ``core_clk`` against a
+                    ``fabric_clk`` from 375 to 400 MHz. A slower ``core_clk``
+                    against the same ``fabric_clk`` is not covered.
+``vpu_clock_gate``  Each formal step is half a ``core_clk`` cycle, and the       PDR (ABC), 48 s
 clock inverted      inputs change only as ``core_clk`` rises. ``scan_en`` is
                     low, as the sign-off configuration holds it. ``write`` is
                     high only with ``from_table`` high, because the sequencer
@@ -561,7 +552,7 @@ clock inverted      inputs change only as ``core_clk`` rises. ``scan_en`` is
 =================== ============================================================ ==================
 
 The bridge has two clocks, and the clock gate acts on both edges of one, so
-these two proofs convert every flop and latch to logic sampled in each formal
+both proofs convert every flop and latch to logic sampled in each formal
 step (``multiclock``). The clock gate is modelled by the function of the kit's
 ``ICGx1`` cell (a latch open while CLK is low, and CLK AND the latch), written
 out in ``tests/proofs/icg_model.sv``. The slot registers' outputs are compared
@@ -573,18 +564,17 @@ request or either stage of its synchronizer is high.
 
 Each assumption on a signal was removed once to see that it is needed, in a
 bounded run outside the make target. Without the clock ratio, ``write_data``
-differs while the request is still in the core's synchronizer (step 6).
-Without the admission rule, ``slot_max`` takes the wrong entry and an output
-differs (step 4). Without the rule on ``write`` and ``from_table``, the word
-is read from the register half a cycle after the mutant has loaded it
-(step 1).
+differs while the request is still in flight (step 6, at commit d1133b5).
+Without the rule on ``write`` and ``from_table``, the word is read from the
+register half a cycle after the mutant has loaded it (step 1, at commit
+15c964c, whose slot registers and clock gate are the same).
 
 A miter that compared nothing would pass as well, so ``make
-mutant-proofs-bad`` runs them on three mutants that are not equivalent and
-passes only when each ends in a counterexample. The cases and their first
-failing step at commit 15c964c are listed below. The bridge case fails on the
+mutant-proofs-bad`` runs both on a mutant that is not equivalent and passes
+only when each ends in a counterexample. The cases and their first failing
+step at commit d1133b5 are listed below. The bridge case fails on the
 ``write_data`` lemma, and a bounded run with the output comparison alone
-showed ``access_write_data`` differ at step 9.
+showed an output differ at step 9.
 
 ===================================== ==================================================== ==========
 Patch                                 Mutation                                             Result
@@ -592,93 +582,6 @@ Patch                                 Mutation                                  
 ``bridge_write_data_held_bad.patch``  ``~request`` left out of ``fabric_start``, so        FAIL,
                                       ``write_data`` is loaded again under a raised        step 8
                                       request
-``softmax_slot_load_early_bad.patch`` the statistics are loaded on ``read_arriving[0]``,   FAIL,
-                                      one cycle before the read data                       step 3
 ``rope_word_enable_bad.patch``        the gate of slot word 2 is enabled in every cycle    FAIL,
                                                                                            step 2
 ===================================== ==================================================== ==========
-
-5.2 Admission after LOAD_GAIN
------------------------------
-
-``drained`` lets a descriptor of a new kind start once no streamed
-descriptor is admitted, the control pipeline is empty, the row queue and
-pass 2 are idle and the store register holds no word. The mutant drops the
-last term. An RMSNORM row leaves the store register empty long before
-``rows_idle`` rises, because pass 2 reads the row's last word after it has
-been written. The term therefore matters
-only after a LOAD_GAIN, whose last word waits in the register for one cycle,
-or longer while AHB-Lite holds the gain store. The mutant then admits the
-next descriptor of another kind in that cycle.
-
-That descriptor does not depend on the word. An RMSNORM still takes no beat
-until the register is free, and its pass 2 reads the gains many cycles
-later. ROPE and SOFTMAX do not use the gain store. AHB-Lite writes to GAIN
-stay refused while the word waits, because ``gain_user`` includes it, and
-STATUS BUSY includes it in both designs. The rules of the specification
-(Roraima-VPU vector unit specification, sections 3.2, 4 and 5) let a
-descriptor of a new kind start once the lanes, the tree and the accumulator
-are empty, which holds in both designs. The interface (Roraima-VPU
-interface, section 2) gives no cycle for ``in_ready`` or ``desc_ready``.
-No port behaviour that the documents fix is changed, so no test is added.
-
-This was checked by simulating the twelve runs of section 2 once on the RTL
-and once with the mutation applied by hand to a copy, recording every port in
-every cycle. Every run passed on both. The data out beats, scalar records
-and AHB-Lite responses (reads of STATUS aside) were the same in value and
-order in eleven runs, and the two designs differed only in the cycles in
-which ``in_ready`` and ``desc_ready`` rose. In the reset_core run, whose
-resets fall at fixed times, more traffic went through before each reset in
-the mutant, which passed 8 more data out beats in all, and the transfers that
-the resets cut differed. The run passed on both.
-
-The window itself was then driven on purpose at commit 140890f, again
-against a copy with the mutation applied by hand. The scenarios below were
-written for this check with the functions of ``tests/gen_cases.py`` and are
-not kept among the cases, because they fix no outcome beyond those of the
-twelve runs. A copy of the testbench logged every port transfer, and probes
-on the sequencer's store register in that copy counted the windows reached.
-Sources and sinks had no stalls unless stated.
-
-============================================ ======================= =========================
-Scenario                                     Windows reached         Ports
-============================================ ======================= =========================
-Every other kind (RMSNORM of 8 to 128        82 admissions, 3 of     data out and records
-elements, ROPE, new and continued SOFTMAX,   them while a gain read  equal, AHB-Lite as
-ROPE_ADVANCE, SOFTMAX_FINAL, a bad           held the store          noted below
-descriptor) three times behind LOAD_GAIN
-of 8, 16 and 64 elements, then one of
-2,048, under 1,200 AHB-Lite gain reads and
-writes
-LOAD_GAIN of 8 elements and one RMSNORM,     192 admissions          every transfer equal
-ROPE or SOFTMAX in each of 192 phases, with
-one gain write or read swept over the
-cycles around the gain beat
-150 pairs of a short LOAD_GAIN and another   150 admissions, and 2   data out and records
-kind under 800 AHB-Lite gain reads and       cycles in which a gain  equal, AHB-Lite as
-writes, with 70% descriptor stalls, and      read held the store     noted below
-again with 50% descriptor and 30% data in
-stalls
-A gain write accepted in the cycle in which  3 admissions while the  every transfer equal
-a LOAD_GAIN of 8 elements arrives, so that   word waited under the
-its word waits under the merge lock, in 225  merge lock
-phases with three follower kinds
-============================================ ======================= =========================
-
-Every run passed on both designs. The follower's first beat was taken one
-cycle earlier in the mutant, or two behind a merge. With every source
-valid, data in was idle for 3 cycles between the gain beat and the next
-beat in the RTL (4 when the word waited under a merge) and for 2 cycles in
-the mutant. In the first and third scenarios these cycles add up, and the
-mutant finished its traffic 81 and 152 cycles ahead. Gain reads that raced
-the traffic therefore returned other words (68, and 36 in each run of the
-third), as section 5 of the vector unit specification allows. One gain
-write in the first scenario and five in each run of the third, issued as
-the last RMSNORM ended, were accepted by the mutant, whose row had
-finished, and refused by the RTL, whose row was still running. Each
-response agrees with the state of its own design at that moment.
-
-A test could tell the two designs apart only by that idle count, through a
-rule that a descriptor of another kind takes no beat within three cycles of
-a LOAD_GAIN's last beat. The documents give no such rule, and it would only
-forbid a faster design, so the mutant stays a survivor.

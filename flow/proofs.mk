@@ -6,25 +6,20 @@ PROOF_DIR   := build/proofs
 PROOF_CASES := tests/cases/mutants
 PROOF_RUN   := bash scripts/mutant_proof.sh
 
-PROOF_NAMES     := bridge-fabric-start-2 softmax-slot-max-4 rope-word-clock-26
-PROOF_BAD_NAMES := bridge-write-data-held-bad softmax-slot-load-early-bad rope-word-enable-bad
+PROOF_NAMES     := bridge-fabric-start-2 rope-word-clock-26
+PROOF_BAD_NAMES := bridge-write-data-held-bad rope-word-enable-bad
 
 BRIDGE_PROOF  := --sby tests/proofs/bridge_fabric_start_2.sby rtl/vpu_cdc_bridge.sv rtl/vpu_sync.sv \
                  tests/proofs/cdc_bridge_miter.sv
-SOFTMAX_PROOF := --sby tests/proofs/softmax_slot_max_4.sby rtl/vpu_softmax_state.sv tests/proofs/softmax_state_miter.sv
 ROPE_PROOF    := --sby tests/proofs/rope_word_clock_26.sby rtl/vpu_rope_slot.sv rtl/vpu_clock_gate.sv \
                  tests/proofs/icg_model.sv tests/proofs/rope_slot_miter.sv
 
 RUN_bridge-fabric-start-2 = $(PROOF_RUN) $(BRIDGE_PROOF) --patch $(PROOF_CASES)/bridge_fabric_start_2.patch
-RUN_softmax-slot-max-4    = $(PROOF_RUN) $(SOFTMAX_PROOF) --patch $(PROOF_CASES)/softmax_slot_max_4.patch
 RUN_rope-word-clock-26    = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_clock_26.patch
 
 # A mutant that is not equivalent must end in a counterexample
 RUN_bridge-write-data-held-bad    = $(PROOF_RUN) $(BRIDGE_PROOF) --patch $(PROOF_CASES)/bridge_write_data_held_bad.patch
 CAUSE_bridge-write-data-held-bad  = ^MUTANT PROOF FAIL bridge_write_data_held_bad: counterexample
-
-RUN_softmax-slot-load-early-bad   = $(PROOF_RUN) $(SOFTMAX_PROOF) --patch $(PROOF_CASES)/softmax_slot_load_early_bad.patch
-CAUSE_softmax-slot-load-early-bad = ^MUTANT PROOF FAIL softmax_slot_load_early_bad: counterexample
 
 RUN_rope-word-enable-bad          = $(PROOF_RUN) $(ROPE_PROOF) --patch $(PROOF_CASES)/rope_word_enable_bad.patch
 CAUSE_rope-word-enable-bad        = ^MUTANT PROOF FAIL rope_word_enable_bad: counterexample

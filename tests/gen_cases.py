@@ -394,6 +394,10 @@ def run_rope():
     vpu = Vpu()
     case = Case("rope_0", vpu)
 
+    # STATE, TABLE and GAIN writes whose word index names a statistics
+    # entry must leave that entry as it was
+    write_stats(case, 1, 7, 0x1234_5678)
+    write_stats(case, 126, -3, 0x0000_0400)
     write_rotary_state(case, 1000)
     for word in (0, 1, 126, 127):
         case.read(state_address(word, 0))
@@ -404,9 +408,16 @@ def run_rope():
     pairs[2] = (0x8000, 0xBF80)
     pairs[3] = (0x7F80, 0x0080)
     pairs[4] = (0x7F7F, 0x7F7F)
+    write_stats(case, 50, 12, 0x0ABC_DEF0)
     write_table_slot(case, 3, pairs)
     for word in (0, 5, 15):
         case.read(table_address(3, word, 1))
+
+    write_stats(case, 200, -40, 0x00FF_0000)
+    case.write(gain_address(200, 0), 0x3F80_4000)
+    case.read(gain_address(200, 0))
+    for entry in (1, 126, 50, 200):
+        read_stats(case, entry)
     load_gain(case, gains(rng, 128))
 
     # Every length class on an AHB-Lite slot

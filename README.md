@@ -63,7 +63,7 @@ together with a run of that check on a bad input that must fail.
 | `make handoff` | the hand-off views below, checked against the build |
 | `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run` |
 | `make units` | the table of cells, flops and area by unit in the specification |
-| `make mutant-proofs` | the formal proofs of the three equivalent surviving mutants; `make mutant-proofs-bad` runs them on mutants that are not equivalent, which must fail |
+| `make mutant-proofs` | the formal proofs of the two equivalent surviving mutants; `make mutant-proofs-bad` runs them on mutants that are not equivalent, which must fail |
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
@@ -168,9 +168,9 @@ following is closed:
 - the bit-exact reference model and its tests (model/);
 - the RTL with eight lanes and nine macros, and the self-checking testbench
   with the back-to-back run, coverage and mutants in CI;
-- formal proofs that three of the four surviving mutants are equivalent,
-  under the assumptions given in the test plan (``make mutant-proofs``, run
-  by ``make signoff``);
+- formal proofs that the two surviving mutants of the current draw are
+  equivalent, under the assumptions given in the test plan
+  (``make mutant-proofs``, run by ``make signoff``);
 - both SDC modes, and the flow from synthesis to GDS with each fix at its
   own stage: port buffers at placement; leaf clock drivers, clock slew held
   to a 25 ps estimate, scan chains by clock leaf and the typical corner at
@@ -188,10 +188,6 @@ The following is open or limited:
 
 - CI took 19.4 minutes beside a light load and 22 to 25 minutes beside
   heavier runs, against the aim of 20 (section 3).
-- Mutant 107 survives. It moves only the cycle in which ``in_ready`` and
-  ``desc_ready`` rise after a LOAD_GAIN, which the specification does not
-  fix, so no test was added (test plan, section 5.2, with the scenarios
-  that were run against it).
 - The tree stage runs its slew passes before timing repair. Repair and
   legalization then left one leaf at a 29.9 ps estimate, over the 25 ps
   target, which routed under the limit (runs.rst section 14).
