@@ -465,14 +465,10 @@ The following are not checked by these runs.
 ====================
 
 The mutation run ``signoff run signoff/roraima_vpu.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit d1133b5, with the run 2
-stimulus and the proofs of this section added to it, caught 28 of the 30
+lock,design,bench,coverage,mutants -j 4`` at commit 6ec2b38 caught 28 of the 30
 mutants of the main draw (93.3%), with two more proved equivalent by the
 command, and all 20 of the control draw (100%). The mutation check took
-192 s. Before the run 2 stimulus was added, ``signoff run
-signoff/roraima_vpu.toml --only coverage,mutants -j 4`` at commit d1133b5
-caught the same 28 of 30 but only 19 of the 20 control mutants (95%), and
-number 103 of the control draw survived.
+192 s.
 
 The two survivors of the main draw are numbers 2 and 26. Both are proved
 equivalent by the formal proofs of section 5.1. The sign-off command left
@@ -531,7 +527,7 @@ PASS and after 900 s without a verdict. The miters and their scripts are in
 
 A proof holds only under the assumptions that its miter states. They are
 given below with the engine and the run time of each proof, from ``make
-mutant-proofs`` at commit d1133b5 with the changes of this section, where
+mutant-proofs`` at commit 6ec2b38, where
 both passed.
 
 =================== ============================================================ ==================
@@ -564,7 +560,7 @@ request or either stage of its synchronizer is high.
 
 Each assumption on a signal was removed once to see that it is needed, in a
 bounded run outside the make target. Without the clock ratio, ``write_data``
-differs while the request is still in flight (step 6, at commit d1133b5).
+differs while the request is still in flight (step 6, at commit 6ec2b38).
 Without the rule on ``write`` and ``from_table``, the word is read from the
 register half a cycle after the mutant has loaded it (step 1, at commit
 15c964c, whose slot registers and clock gate are the same).
@@ -572,7 +568,7 @@ register half a cycle after the mutant has loaded it (step 1, at commit
 A miter that compared nothing would pass as well, so ``make
 mutant-proofs-bad`` runs both on a mutant that is not equivalent and passes
 only when each ends in a counterexample. The cases and their first failing
-step at commit d1133b5 are listed below. The bridge case fails on the
+step at commit 6ec2b38 are listed below. The bridge case fails on the
 ``write_data`` lemma, and a bounded run with the output comparison alone
 showed an output differ at step 9.
 
