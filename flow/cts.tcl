@@ -281,6 +281,72 @@ report_stage 7_cts_before_repair
 report_clock_arrivals 7_cts_before_repair
 
 # ---------------------------------------------------------------------------
+# Late clock offset
+# ---------------------------------------------------------------------------
+
+proc late_clock_short {} {
+    global late_clock_registers late_clock_offset_ps
+    lassign [::clock_arrival::measure core_clk] clock pins means
+    set mean [dict get $means slow]
+    set short {}
+    set least {}
+    dict for {pin corners} $pins {
+        set inst [sta::get_full_name [$pin instance]]
+        set late 0
+        foreach pattern $late_clock_registers {
+            if {[string match $pattern $inst]} { set late 1 }
+        }
+        if {!$late} continue
+        set offset [expr {1e12 * ([dict get $corners slow] - $mean)}]
+        if {$least eq "" || $offset < $least} { set least $offset }
+        if {$offset < $late_clock_offset_ps} { lappend short [sta::sta_to_db_inst [$pin instance]] }
+    }
+    return [list $least $short]
+}
+
+set block [ord::get_db_block]
+set added 0
+for {set pass 1} {$pass <= $late_clock_passes} {incr pass} {
+    lassign [late_clock_short] least short
+    puts "late clock pass $pass: least offset [format %.1f $least] ps, [llength $short] registers short of $late_clock_offset_ps ps"
+    if {![llength $short]} break
+    set chains {}
+    foreach inst $short {
+        set pin [$inst findITerm CLK]
+        dict lappend chains [[$pin getNet] getName] $pin
+    }
+    dict for {name pins} $chains {
+        set source [$block findNet $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_clock_buffer] clkbuf_late_extra_$added]
+        set net [odb::dbNet_create $block clknet_late_extra_$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+lassign [late_clock_short] least short
+if {[llength $short]} {
+    puts "late clock: [llength $short] registers still short, least offset [format %.1f $least] ps"
+}
+puts "late clock stages added: $added"
+
+# ---------------------------------------------------------------------------
 # Clock slew at the typical corner
 # ---------------------------------------------------------------------------
 

@@ -28,6 +28,15 @@ set late_clock_registers {u_in_stage.open_beats* u_in_stage.in_ready_reg}
 set late_clock_buffer    BUFx2_ASAP7_75t_L
 set late_clock_stages    2
 
+# Where the leaf of these registers lands early, two stages leave them short
+# of the offset that the in_valid path needs, so stages are added until
+# every one sits this far after the mean register arrival at the slow
+# corner. The tree stage times the clock from placement, and global routing
+# then slows the long tree nets by about 20 ps more than the short chains,
+# so the offset is 20 ps over the 35 ps that the path needs.
+set late_clock_offset_ps 55
+set late_clock_passes    3
+
 # Hold repair. Detailed routing moved the hold slack of repaired register
 # paths by up to 7.7 ps against the global route (99% of endpoints under
 # 20 ps moved less than 3.7 ps), so both repairs keep 10 ps.
