@@ -7,6 +7,19 @@ source flow/load.tcl
 source flow/settings_backend.tcl
 set ::clock_tree_built 1
 read_db $build_dir/9_detail_route.odb
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+
+# The SPEF comes from the routing stage, which extracted it after writing
+# its database. Extraction in this session would drop the router's patches.
+# It is read ahead of the constraints, because their port delays count from
+# the register nearest the mean clock arrival, which only the routed
+# parasitics place where sign-off does.
+foreach corner [dict keys $lib_corners] {
+    read_spef -corner $corner $build_dir/9_detail_route.spef
+}
 read_constraints $shift_hold_exceptions
 set_propagated_clock [all_clocks]
 set_layers
@@ -23,15 +36,6 @@ proc worst_slacks {} {
     return $found
 }
 
-# ---------------------------------------------------------------------------
-# Extracted parasitics
-# ---------------------------------------------------------------------------
-
-# The SPEF comes from the routing stage, which extracted it after writing
-# its database. Extraction in this session would drop the router's patches.
-foreach corner [dict keys $lib_corners] {
-    read_spef -corner $corner $build_dir/9_detail_route.spef
-}
 report_stage 10_eco_before_repair
 puts "worst register clock slew at $clock_slew_corner before the ECO: [worst_clock_pin_slew $clock_slew_corner]"
 
