@@ -41,11 +41,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core sized from the expected placed area: the synthesized cells grown for
-# scan, repair, hold buffers and the clock tree, then taps and macros
-set core_area   [expr {($cell_area * $placed_growth + $tap_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# The core outline is fixed in the settings. The expected placed area (the
+# synthesized cells grown for scan, repair, hold buffers and the clock tree,
+# then taps and macros) must fill it to within a point of the plan.
+lassign $core_outline core_width core_height
+if {[snap $core_width $site_width] != $core_width || [snap $core_height $row_height] != $core_height} {
+    error "core outline $core_outline is not on the site grid"
+}
+set expected_utilization [expr {($cell_area * $placed_growth + $tap_area + $macro_area) / ($core_width * $core_height)}]
+puts "expected utilization [format %.2f [expr {100 * $expected_utilization}]]%"
+if {abs($expected_utilization - $utilization) > 0.01} {
+    error "expected utilization [format %.4f $expected_utilization] is more than a point from $utilization"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -44,7 +44,7 @@ puts "$reserved_layer bands kept: $bands"
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -67,7 +67,7 @@ report_stage 8_global_route_before_repair
 # Repair on routed parasitics
 # ---------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_congestion_repair_design.rpt

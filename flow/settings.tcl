@@ -55,6 +55,19 @@ set kept_registers      {u_host.u_csr.mem_req u_host.u_csr.mem_req_store}
 set kept_register_count 5
 
 # ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+
+# Slew margin of every repair_design, in percent of the library's 320 ps.
+# Without it, placement buffer place10240 (BUFx24, 155 loads) and
+# place10105 (BUFx2, 27 loads) of run F15 met the limit on estimated wires
+# and reached 361 ps at SS and 394 ps at FF on the routed SPEF (sign-off run
+# SO5, 80 to 105 pins over). The worst of them was 23% over the limit, so
+# repair aims 25% under it.
+set repair_slew_margin  25
+set repair_cap_margin   10
+
+# ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 
@@ -65,6 +78,16 @@ set placed_growth       1.213
 set tap_area            245.1
 set utilization         0.53
 set aspect_ratio        1.4
+
+# Core outline, held at the one of release 1.0 (run F14), so that the die
+# handed to integration stays 260.766 x 187.650 um (48,933 um2, within the
+# specification's 49,150 um2) as the RTL changes. Sized from the placed
+# area above, the outline followed the larger RTL of the bridge and softmax
+# mends to a 49,520 um2 die (run F15). The floorplan stage reports the
+# utilization that the growth estimate gives and stops when it is more than
+# a point from the plan; the own utilization check holds the placed design
+# to the same point.
+set core_outline        {256.446 183.330}
 set core_margin         2.16
 
 set site                asap7sc7p5t
