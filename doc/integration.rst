@@ -17,11 +17,14 @@ channel, and connects them to the NoC routers, the matrix engine, the
 descriptor source and the AHB-Lite fabric. Its function and ports are given in
 the Roraima-VPU vector unit specification and in the Roraima-VPU interface.
 
-The figures in this document come from two runs. Run F14 is the final stage of
-build B3, which wrote the routed database, the DEF, the GDS and the netlist,
-and the views were written from it. Sign-off run RL1 is ``make signoff`` on
-that database at the release commit, with ``signoff run --release``, which
-gave SIGNOFF PASS. The tables marked in the source as
+The figures in this document come from two runs. Run F16 is the final stage of
+build B5, which wrote the routed database, the DEF, the GDS and the netlist,
+and the views were written from it. Sign-off run SO6 is ``make signoff`` on
+that database, with ``signoff run --record``. It gave SIGNOFF FAIL on one
+check, electrical: 86 pins at SS and 100 at FF have a slew over the
+library's 320 ps, at worst 0.368 ns (section 9). The database is therefore
+not signed off. Release 1.0 (commit a10406d, run F14 of the RTL before the
+bridge and softmax mends) was signed off, with the same outline. The tables marked in the source as
 generated are written from the build folder by scripts/integration_tables.py
 (``make integration-doc FLOW_RUN=... SIGNOFF_RUN=...``), which refuses reports
 that belong to another database. The few figures typed by hand name their run.
@@ -72,9 +75,9 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F14, sign-off run RL1
+.. begin generated outline: run F16, sign-off run SO6
 
-The outline of the final DEF of run F14 is given below. Positions in this
+The outline of the final DEF of run F16 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
 unrotated (R0).
 
@@ -98,9 +101,9 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F14, sign-off run RL1
+.. begin generated pins: run F16, sign-off run SO6
 
-The pins of the final DEF of run F14 are listed below by edge, one row for
+The pins of the final DEF of run F16 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
 and east edges and in x on the south and north edges, and a bus gives the span
 of its bits.
@@ -110,9 +113,9 @@ The west edge holds the following ports on M4.
 ======== === ==== =================
 Port     Dir Bits Position (um)
 ======== === ==== =================
-in_data  in  128  68.268 to 103.596
-in_ready out 1    144.876
-in_valid in  1    154.092
+in_data  in  128  70.956 to 101.100
+in_valid in  1    159.852
+in_ready out 1    160.044
 ======== === ==== =================
 
 The east edge holds the following ports on M4.
@@ -120,12 +123,12 @@ The east edge holds the following ports on M4.
 ========== === ==== ================
 Port       Dir Bits Position (um)
 ========== === ==== ================
-scal_data  out 32   4.332 to 89.196
-out_data   out 128  11.244 to 43.500
-out_ready  in  1    45.036
-out_valid  out 1    45.228
-scal_ready in  1    86.892
-scal_valid out 1    88.236
+scal_data  out 32   4.332 to 72.108
+out_data   out 128  12.012 to 41.772
+out_ready  in  1    43.500
+out_valid  out 1    43.692
+scal_ready in  1    69.036
+scal_valid out 1    69.804
 ========== === ==== ================
 
 The south edge holds the following ports on M5.
@@ -134,7 +137,7 @@ The south edge holds the following ports on M5.
 Port          Dir Bits Position (um)
 ============= === ==== ==================
 scan_in       in  16   5.292 to 8.172
-scan_en       in  1    10.284
+scan_en       in  1    9.324
 scan_out      out 16   54.444 to 57.324
 desc_data     in  64   62.700 to 140.652
 desc_valid    in  1    128.940
@@ -142,17 +145,17 @@ desc_ready    out 1    129.132
 core_clk      in  1    146.220
 fabric_clk    in  1    146.412
 core_rst_n    in  1    161.580
-ahb_hrdata    out 32   166.956 to 201.900
-ahb_hwdata    in  32   167.724 to 198.828
-ahb_htrans    in  2    175.980 to 222.252
-ahb_haddr     in  16   181.932 to 223.404
-ahb_hwrite    in  1    186.156
-ahb_hsize     in  3    221.676 to 222.828
-ahb_hsel      in  1    222.060
-ahb_hready    in  1    222.444
-ahb_hreadyout out 1    223.020
-ahb_hresetn   in  1    223.596
-ahb_hresp     out 1    223.788
+ahb_hwdata    in  32   166.956 to 179.436
+ahb_hrdata    out 32   167.340 to 189.804
+ahb_haddr     in  16   176.364 to 191.148
+ahb_htrans    in  2    180.012 to 191.724
+ahb_hwrite    in  1    182.508
+ahb_hsize     in  3    190.764 to 191.916
+ahb_hsel      in  1    191.340
+ahb_hready    in  1    191.532
+ahb_hreadyout out 1    192.108
+ahb_hresetn   in  1    192.492
+ahb_hresp     out 1    193.836
 ============= === ==== ==================
 
 Each signal pin is a rectangle of 0.084 x 0.024 um on M4 and 0.024 x 0.084 um
@@ -176,9 +179,9 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F14, sign-off run RL1
+.. begin generated bands: run F16, sign-off run SO6
 
-The final DEF of run F14 holds the following routing blockages on M7, each the
+The final DEF of run F16 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
 open and obstructs the rest of M7.
 
@@ -214,9 +217,9 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F14, sign-off run RL1
+.. begin generated supply: run F16, sign-off run SO6
 
-The supply pins of the final DEF of run F14 are the vertical straps below.
+The supply pins of the final DEF of run F16 are the vertical straps below.
 
 === ===== ====== ========== ========== ================= ================
 Net Layer Straps Width (um) Pitch (um) Centres x (um)    Span y (um)
@@ -255,33 +258,33 @@ specification, section 6.1). ``fabric_clk`` may stop between AHB-Lite
 transfers while neither reset is asserted. The 8 ``fabric_clk`` cycles after a
 core reset (section 6) count only cycles in which the clock runs.
 
-.. begin generated clocks: run F14, sign-off run RL1
+.. begin generated clocks: run F16, sign-off run SO6
 
-The port skew check of run F14 measured the clock arrival at the port
+The port skew check of run F16 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
 as given below.
 
 =========== ========== ========= ============== ==============
 Interface   Clock      Registers SS (ps)        FF (ps)
 =========== ========== ========= ============== ==============
-data_in     core_clk   270       267.6 to 327.5 183.1 to 220.3
-data_out    core_clk   151       271.3 to 281.2 187.1 to 194.8
-scalar_out  core_clk   532       274.2 to 282.4 188.3 to 195.1
-descriptors core_clk   260       277.2 to 284.6 192.3 to 198.7
-ahb         fabric_clk 90        82.9 to 89.8   52.9 to 60.3
+data_in     core_clk   270       277.7 to 358.6 192.5 to 241.3
+data_out    core_clk   151       275.0 to 286.1 189.3 to 198.1
+scalar_out  core_clk   532       276.9 to 285.8 190.5 to 199.5
+descriptors core_clk   260       283.0 to 289.3 197.0 to 202.4
+ahb         fabric_clk 90        80.2 to 82.9   51.7 to 54.4
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run RL1 gives below.
+clock, which sign-off run SO6 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-core_clk   287.8   228.0   195.6
-fabric_clk 86.1    67.1    56.6
+core_clk   286.6   227.5   195.5
+fabric_clk 81.5    63.2    53.0
 ========== ======= ======= =======
 
-The Liberty models of run F14 give the least and the greatest clock latency
+The Liberty models of run F16 give the least and the greatest clock latency
 inside the block below, for the rising edge at the clock pin
 (min_clock_tree_path and max_clock_tree_path). A top-level clock tree takes
 them as the insertion delay of the block.
@@ -289,12 +292,12 @@ them as the insertion delay of the block.
 ========== =========== =========== =========== ===========
 Clock      SS min (ps) SS max (ps) FF min (ps) FF max (ps)
 ========== =========== =========== =========== ===========
-core_clk   245.4       366.6       162.6       278.9
-fabric_clk 73.0        83.4        48.3        57.6
+core_clk   236.9       392.1       158.9       298.9
+fabric_clk 70.2        76.3        47.0        51.5
 ========== =========== =========== =========== ===========
 
-The data_in port registers reach up to 39.7 ps from the mean at SS and 24.7 ps
-at FF (run F14), which is set by the registers that are clocked late on
+The data_in port registers reach up to 72.1 ps from the mean at SS and 45.8 ps
+at FF (run F16), which is set by the registers that are clocked late on
 purpose.
 
 .. end generated clocks
@@ -382,9 +385,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F14, sign-off run RL1
+.. begin generated ir: run F16, sign-off run SO6
 
-Sign-off run RL1 gives the static drop below at the workload's activity (86.8
+Sign-off run SO6 gives the static drop below at the workload's activity (88.2
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -392,8 +395,8 @@ together, so the top level may lose what the block leaves.
 ==== =============== ================== =====================
 Rail Block           Worst at (um)      Left to the top level
 ==== =============== ================== =====================
-VDD  0.56% (3.94 mV) (126.360, 140.130) 1.44% (10.06 mV)
-VSS  0.47% (3.26 mV) (146.610, 176.040) 1.53% (10.74 mV)
+VDD  0.53% (3.72 mV) (98.820, 130.410)  1.47% (10.28 mV)
+VSS  0.51% (3.54 mV) (146.340, 119.880) 1.49% (10.46 mV)
 ==== =============== ================== =====================
 
 .. end generated ir
@@ -406,9 +409,9 @@ roraima_vpu_ir.png.
 
 The map comes from the flow's own analysis at SS and 0.63 V with the
 workload's power of each instance (``make ir-workload``), which gave 0.66% on
-VDD and 0.51% on VSS on run F14. The same analysis with OpenROAD's default
+VDD and 0.51% on VSS on run F14 and 0.61% and 0.56% on run F16. The same analysis with OpenROAD's default
 activity (223 mW), well above the workload's, gave 2.06% and 2.05% on run F12
-of the previous netlist. It was not run on F13 or F14, and it stands only as
+of the previous netlist. It was not run on F13, F14 or F16, and it stands only as
 a margin figure.
 
 8 Scan
@@ -421,21 +424,21 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F14, sign-off run RL1
+.. begin generated scan: run F16, sign-off run SO6
 
-The scan shift check of run F14 traced the chains of the final netlist as
+The scan shift check of run F16 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs
 from QN to SI.
 
-================================ ========== ===== =============
-Chains                           Clock      Flops scan_out
-================================ ========== ===== =============
-0, 3, 6, 9, 12                   core_clk   914   as shifted in
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14 core_clk   915   inverted
-15                               fabric_clk 100   as shifted in
-================================ ========== ===== =============
+============================================= ========== ===== =============
+Chains                                        Clock      Flops scan_out
+============================================= ========== ===== =============
+0                                             core_clk   953   inverted
+1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14 core_clk   954   as shifted in
+15                                            fabric_clk 100   as shifted in
+============================================= ========== ===== =============
 
-In all 13,820 flops are stitched, and 256 bits passed through each chain in
+In all 14,409 flops are stitched, and 256 bits passed through each chain in
 the shift simulation.
 
 .. end generated scan
@@ -450,7 +453,7 @@ out.
   derate their arcs by 10%, and every path through an SRAM, in the sign-off
   and in the Liberty models, is an estimate.
 - Liberty models exist for SS and FF, in the functional mode only. The
-  typical corner was timed by the sign-off (run RL1) but has no model, and
+  typical corner was timed by the sign-off (run SO6) but has no model, and
   the scan shift mode is delivered as its SDC.
 - OpenSTA disables the clock arcs of the kit's ICG cells once their SE pin
   is held at 1. A shift-mode run with the kit's Liberty therefore leaves the
@@ -460,11 +463,17 @@ out.
   unconstrained.
 - The kit has one set of extraction rules, so the SS and FF SPEF files carry
   the same parasitics, and only the cells differ between the corners.
-- DRC ran the kit's deck on 103 of the die's 513 windows (run RL1). The SRAMs
+- DRC ran the kit's deck on 103 of the die's 513 windows (run SO6). The SRAMs
   have no layout in the kit and are black boxes in DRC, in LVS and in the GDS,
   where they are empty cells that the chip team must fill.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
-  pins of the cells, with no device extracted (run RL1).
+  pins of the cells, with no device extracted (run SO6).
 - The kit has no antenna rules, so antennas were not checked.
+- The slew check fails on run F16: 86 pins at SS, 81 at TT and 100 at FF,
+  the loads of placement buffers ``place10119`` (BUFx5, 104 loads) and
+  ``place10215`` (BUFx24, 137 loads), have a slew over the library's 320 ps,
+  at worst 0.368 ns at FF (sign-off run SO6). Setup and hold were timed with
+  those slews and passed, but the cells' tables end at 320 ps, so the delays
+  of those pins are extrapolated.
 - The IR analysis is static. Dynamic drop, electromigration and crosstalk were
   not analysed.

@@ -10,7 +10,7 @@ is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F14, drawn by the final stage without the supply
+The routed block of run F16, drawn by the final stage without the supply
 grid. The nine SRAM macros stand along the north edge with
 the logic below them, and the reserved M7 bands run north to south.
 
@@ -67,13 +67,13 @@ together with a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 7 of 7 steps in 19.4 minutes at commit 25a7cfe, beside the last part
-of a sign-off run; the flow to global placement took 17.6 minutes of it. At
-commit b8a4b45, beside a busier part of a sign-off run, it took 22.9
-minutes, and at commit 5efdca2, beside a routing run, 24.9 minutes. The
-aim of 20 minutes is therefore met only on a machine that is not busy
-otherwise, because synthesis (6 minutes, most of it in ABC on one thread)
-and global placement (9 to 13 minutes) alone take about 16 minutes.
+passed 7 of 7 steps in 12.2 minutes at commit 0ae6e2e, beside sign-off run
+SO6 (18.6 minutes at commit 2c5bdbd, beside the tree and global-route stages
+of a layout run). Beside a routing run it has taken up
+to 24.9 minutes (commit 5efdca2). The aim of 20 minutes is therefore met
+only on a machine that is not busy otherwise, because synthesis (6 minutes,
+most of it in ABC on one thread) and global placement (9 to 13 minutes)
+alone take about 16 minutes.
 
 The hand-off views are built by make into build/roraima_vpu/views and are
 not committed.
@@ -93,7 +93,24 @@ not committed.
 
 ## 4 Results
 
-The figures below come from build B3 and its release run RL1, which gave
+The RTL of commit 9179d61 (section 5) was laid out anew by the whole flow,
+not by an ECO on the database of release 1.0: build B5 is ``make final`` at
+commit 5987b0c in an empty build folder, run F16. The flow's own ECO stage
+(flow/eco.tcl, threshold-voltage swaps on the routed database) is part of
+every run and swapped four cells in run E17. No other ECO script or patch
+exists for an earlier database: the structural ECO of build B1
+(flow/eco_route.tcl) was removed before release 1.0 and runs at commit
+fb3549f. Sign-off run SO6 (``make signoff SIGNOFF_RECORD=--record
+FLOW_RUN=F16 SIGNOFF_RUN=SO6 THREADS=12`` at commit 0ae6e2e) ended in
+SIGNOFF FAIL on one check, electrical: 86 pins at SS and 100 at FF have a
+slew over the library's 320 ps, at worst 0.368 ns, on the loads of two
+placement buffers. The six items stand in signoff/pending. Every other
+check and target passed, and runs/signoff.csv and the generated tables of
+the integration notes come from run SO6 (runs.rst section 16). The figures
+of both runs are given in the table below; the text after it tells of
+release run RL1.
+
+The release figures below come from build B3 and its release run RL1, which gave
 SIGNOFF PASS. Build B3 is the clean build B2 carried on in its own clone
 and build folder: B2 started from a fresh clone with an empty build folder
 and an empty HOME at commit 4d26c13, and every stage was built once from
@@ -110,28 +127,29 @@ the release commit a10406d, which runs ``signoff run
 signoff/roraima_vpu.toml --release`` beside the views, the own checks and
 the mutant proofs. Runs are listed in runs/runs.rst.
 
-The targets and the figures of run RL1 are given below.
+The targets and the figures of runs RL1 and SO6 are given below.
 
-| Target | Limit | Release run RL1 |
-|---|---|---|
-| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 |
-| Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches |
-| Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 |
-| Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF |
-| Clock slew at TT | at most 60 ps | 49.9 ps |
-| Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS |
-| Port buffers | a buffer at every port | pass, buffers inserted at placement |
-| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing |
-| SLVT share | at most 28% of cells | 3.14% |
-| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 |
-| Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) |
-| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS |
-| Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit |
-| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst |
-| Power, workload run | reported | 86.8 mW at TT |
-| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build |
+| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO6 (run F16, RTL 9179d61) |
+|---|---|---|---|
+| Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 |
+| Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 98.81% lines, 98.05% branches (test plan 5, commit 6ec2b38); coverage check passed |
+| Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 | 93.3% and 100% (28 of 30, 20 of 20; test plan 5, commit 6ec2b38); survivors 2 and 26 proved equivalent (`make mutant-proofs`) |
+| Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) | pass |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF | setup +9.8 ps at SS, hold +1.4 ps |
+| Clock slew at TT | at most 60 ps | 49.9 ps | pass (clocks, 16 of 16) |
+| Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS | pass |
+| Slew at every pin, SS, TT and FF | at most the library's 320 ps | pass | **fail**: 86 pins at SS, 81 at TT, 100 at FF, worst 0.368 ns (signoff/pending) |
+| Port buffers | a buffer at every port | pass, buffers inserted at placement | pass |
+| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing | 97,154 synthesized, 100,126 after routing |
+| SLVT share | at most 28% of cells | 3.14% | 3.51% |
+| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 | 53.55%, die aspect 1.390 |
+| Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) | 48,933 um2, the outline of RL1 |
+| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS | 0 (run G13), 17 bands clear |
+| Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit | pass: 0 routing violations, DRC on 103 of 513 windows, LVS by metal tracing |
+| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst | sum loop +24.3 ps setup (SS), +15.4 ps hold (FF) |
+| Power, workload run | reported | 86.8 mW at TT | 88.2 mW at TT |
+| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS | 0.53% VDD, 0.51% VSS |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F16; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan), in the bench
 check of release run RL1, fed 512 groups of the 4,096-element row in 512
@@ -154,12 +172,17 @@ passed, 0 open and 0 failed.
 
 ## 5 Status
 
-The RTL is frozen at commit 98cbf35, the last commit that changed rtl/. The
-change after the earlier freeze at 15cda62 is the copy of the host request,
-for the worst setup path of sign-off run SO2.
+The RTL is frozen at commit 9179d61, the last commit that changed rtl/. The
+changes after the earlier freeze at 98cbf35 mend the reset handshake of the
+AHB-Lite bridge, which could end every transfer with ERROR after
+``core_rst_n`` was released well before HRESETn, and size the softmax state
+for runs of one-beat splits, which had bubbles (test plan, sections 2.4 and
+2.5).
 
-The block is signed off: release run RL1 gave SIGNOFF PASS with
-``--release`` at commit a10406d, and signoff/pending is empty. The
+The database of the present RTL (run F16) is not signed off: sign-off run
+SO6 failed on slew only (section 4), and the six items stand in
+signoff/pending. The block as released (release run RL1, SIGNOFF PASS with
+``--release`` at commit a10406d) has the RTL before the mends. The
 following is closed:
 
 - the specification with the planned size and the table of cells by unit,
@@ -178,16 +201,27 @@ following is closed:
   route, with the scan inputs repaired 20 ps early; the ECO as
   threshold-voltage swaps on the routed database only, with no reroute (it
   found nothing to repair in run E15);
-- the routed utilization of 52.66% and the die of 48,933 um2, within their
-  targets;
-- the loop report, the IR map at the workload's activity and the hand-off
-  views, built from the database of run F14;
+- the routed utilization of 53.55% and the die of 48,933 um2, within their
+  targets (run SO6; the core is held at the outline of release 1.0);
+- the IR map at the workload's activity and the hand-off views, built from
+  the database of run F16; runs/loop_report.rst and runs/worst_paths.rst
+  are still the records of run SO4 on run F14, and the loop report of run
+  SO6 (sum loop +24.3 ps setup at SS, +15.4 ps hold at FF) passed but was
+  not written to runs/;
 - the project's own checks, each shown failing once on a bad input.
 
 The following is open or limited:
 
-- CI took 19.4 minutes beside a light load and 22 to 25 minutes beside
-  heavier runs, against the aim of 20 (section 3).
+- Slew on run F16: 86 pins at SS, 81 at TT and 100 at FF are over the
+  library's 320 ps, at worst 0.368 ns, on the loads of placement buffers
+  place10119 and place10215 (signoff/pending, runs.rst section 16). The
+  timing repair of the global-route stage merged loads onto place10119
+  after the stage's electrical repair; the cause on place10215 was not
+  found. A further run with electrical repair after that timing repair and
+  in the ECO stage is needed, and was not made.
+
+- CI took 12.2 and 18.6 minutes beside lighter loads and up to 25 minutes
+  beside heavier runs, against the aim of 20 (section 3).
 - The tree stage runs its slew passes before timing repair. Repair and
   legalization then left one leaf at a 29.9 ps estimate, over the 25 ps
   target, which routed under the limit (runs.rst section 14).
@@ -207,7 +241,8 @@ The following is open or limited:
 
 ## 6 Release
 
-Release 1.0 is commit a10406d. Release run RL1 (``make signoff
+Release 1.0 is commit a10406d, with the RTL before the bridge and softmax
+mends; no later database is released. Release run RL1 (``make signoff
 SIGNOFF_RECORD=--release FLOW_RUN=F14 SIGNOFF_RUN=RL1 THREADS=12``, which
 runs ``signoff run signoff/roraima_vpu.toml --release -j 12``) judged the
 database of run F14 at that commit and gave the verdict below.
