@@ -12,15 +12,17 @@ BACKEND_TCL  := flow/settings_backend.tcl $(FLOW_COMMON)
 INPUTS_7_cts          = flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl $(BACKEND_TCL)
 INPUTS_8_global_route = flow/global_route.tcl $(BACKEND_TCL)
 INPUTS_9_detail_route = flow/detail_route.tcl $(BACKEND_TCL)
+INPUTS_10_eco_electrical = flow/eco_electrical.tcl $(BACKEND_TCL)
 INPUTS_10_eco         = flow/eco.tcl $(BACKEND_TCL)
 INPUTS_final          = flow/final.tcl $(BACKEND_TCL)
 INPUTS_view_abstract  = flow/view_abstract.tcl $(BACKEND_TCL)
 INPUTS_view_liberty   = flow/view_liberty.tcl $(BACKEND_TCL)
 
-.PHONY: cts global_route detail_route eco final
+.PHONY: cts global_route detail_route eco_electrical eco final
 cts:          $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
+eco_electrical: $(BUILD_DIR)/10_eco_electrical.odb
 eco:          $(BUILD_DIR)/10_eco.odb
 final:        $(BUILD_DIR)/final.gds
 
@@ -30,11 +32,15 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_detail_place.odb $(STAMP_DIR)/7_cts.sha
 $(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_cts.odb $(STAMP_DIR)/8_global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/8_global_route.log
 
-# 9_detail_route.spef comes with it, for the ECO stage
+# 9_detail_route.spef comes with it, for the electrical ECO
 $(BUILD_DIR)/9_detail_route.odb: $(BUILD_DIR)/8_global_route.odb $(STAMP_DIR)/9_detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/9_detail_route.log
 
-$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco.sha
+# 10_eco_electrical.spef comes with it, for the threshold-voltage ECO
+$(BUILD_DIR)/10_eco_electrical.odb: $(BUILD_DIR)/9_detail_route.odb $(STAMP_DIR)/10_eco_electrical.sha
+	$(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(LOG_DIR)/10_eco_electrical.log
+
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco_electrical.odb $(STAMP_DIR)/10_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/10_eco.log
 
 # final.odb, final.def, final.v and final.spef come with it

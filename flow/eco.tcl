@@ -6,19 +6,20 @@ set with_typical 1
 source flow/load.tcl
 source flow/settings_backend.tcl
 set ::clock_tree_built 1
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco_electrical.odb
 
 # ---------------------------------------------------------------------------
 # Extracted parasitics
 # ---------------------------------------------------------------------------
 
-# The SPEF comes from the routing stage, which extracted it after writing
-# its database. Extraction in this session would drop the router's patches.
+# The SPEF comes from the electrical ECO, which extracted it after writing
+# its database (or copied the routing stage's when it changed nothing).
+# Extraction in this session would drop the router's patches.
 # It is read ahead of the constraints, because their port delays count from
 # the register nearest the mean clock arrival, which only the routed
 # parasitics place where sign-off does.
 foreach corner [dict keys $lib_corners] {
-    read_spef -corner $corner $build_dir/9_detail_route.spef
+    read_spef -corner $corner $build_dir/10_eco_electrical.spef
 }
 read_constraints $shift_hold_exceptions
 set_propagated_clock [all_clocks]

@@ -81,7 +81,7 @@ foreach buffer $buffered {
 # SLVT is kept for timing repair, so the buffers of this step are LVT
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_electrical
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 global_connect

@@ -44,7 +44,7 @@ puts "$reserved_layer bands kept: $bands"
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_electrical
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -67,13 +67,26 @@ report_stage 8_global_route_before_repair
 # Repair on routed parasitics
 # ---------------------------------------------------------------------------
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps
+# Setup repair here keeps the buffers of the electrical repair: removing
+# one moves its loads onto the buffer before it, which then breaks the
+# slew or fanout limit (run F16: place10119 went from 66 to 104 loads, and
+# 81 to 100 pins were over the slew limit on the routed SPEF). The
+# electrical repair then runs again for what sizing and cloning changed,
+# and a second setup repair takes back what its buffers cost: in the first
+# run with the fanout limit, a BUFx2 that it put on 32 loads took a path
+# from +0.1 to -78 ps.
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+puts "after setup repair: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+repair_electrical
+puts "after electrical repair: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+puts "after the second setup repair: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 
 # Shift paths are repaired with scan_en free, in LVT, as in the tree stage
 free_scan_enable
@@ -82,6 +95,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 set scan_inputs [advance_scan_inputs $scan_input_hold_extra_ps]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_share
 restore_scan_input_delays $scan_inputs $scan_input_hold_extra_ps
+puts "after hold repair: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports $scan_enable_port]

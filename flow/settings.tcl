@@ -67,6 +67,18 @@ set kept_register_count 5
 set repair_slew_margin  25
 set repair_cap_margin   10
 
+# Fanout limit of every repair_design. With the margin alone, placement
+# buffer place10215 (BUFx24, 137 loads) of run F16 still reached 367 ps on
+# the routed SPEF (sign-off run SO6): one tree over so many loads spreads
+# far, and its routed wire is longer and more resistive than its estimate.
+# Trees of at most 32 loads bound the span of every net the repair drives.
+set repair_max_fanout   32
+
+proc repair_electrical {} {
+    set_max_fanout $::repair_max_fanout [current_design]
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+}
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
