@@ -17,14 +17,13 @@ channel, and connects them to the NoC routers, the matrix engine, the
 descriptor source and the AHB-Lite fabric. Its function and ports are given in
 the Roraima-VPU vector unit specification and in the Roraima-VPU interface.
 
-The figures in this document come from two runs. Run F16 is the final stage of
-build B5, which wrote the routed database, the DEF, the GDS and the netlist,
-and the views were written from it. Sign-off run SO6 is ``make signoff`` on
-that database, with ``signoff run --record``. It gave SIGNOFF FAIL on one
-check, electrical: 86 pins at SS and 100 at FF have a slew over the
-library's 320 ps, at worst 0.368 ns (section 9). The database is therefore
-not signed off. Release 1.0 (commit a10406d, run F14 of the RTL before the
-bridge and softmax mends) was signed off, with the same outline. The tables marked in the source as
+The figures in this document come from two runs. Run F17 is the final stage of
+build B6, which wrote the routed database, the DEF, the GDS and the netlist,
+and the views were written from it. Sign-off run SO7 is ``make signoff`` on
+that database, with ``signoff run --record``, and gave SIGNOFF PASS. No
+run with ``--release`` was made on it. Release 1.0 (commit a10406d, run F14
+of the RTL before the bridge and softmax mends) was signed off with
+``--release``, with the same outline. The tables marked in the source as
 generated are written from the build folder by scripts/integration_tables.py
 (``make integration-doc FLOW_RUN=... SIGNOFF_RUN=...``), which refuses reports
 that belong to another database. The few figures typed by hand name their run.
@@ -75,9 +74,9 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F16, sign-off run SO6
+.. begin generated outline: run F17, sign-off run SO7
 
-The outline of the final DEF of run F16 is given below. Positions in this
+The outline of the final DEF of run F17 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
 unrotated (R0).
 
@@ -101,9 +100,9 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F16, sign-off run SO6
+.. begin generated pins: run F17, sign-off run SO7
 
-The pins of the final DEF of run F16 are listed below by edge, one row for
+The pins of the final DEF of run F17 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
 and east edges and in x on the south and north edges, and a bus gives the span
 of its bits.
@@ -179,9 +178,9 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F16, sign-off run SO6
+.. begin generated bands: run F17, sign-off run SO7
 
-The final DEF of run F16 holds the following routing blockages on M7, each the
+The final DEF of run F17 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
 open and obstructs the rest of M7.
 
@@ -217,9 +216,9 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F16, sign-off run SO6
+.. begin generated supply: run F17, sign-off run SO7
 
-The supply pins of the final DEF of run F16 are the vertical straps below.
+The supply pins of the final DEF of run F17 are the vertical straps below.
 
 === ===== ====== ========== ========== ================= ================
 Net Layer Straps Width (um) Pitch (um) Centres x (um)    Span y (um)
@@ -258,33 +257,33 @@ specification, section 6.1). ``fabric_clk`` may stop between AHB-Lite
 transfers while neither reset is asserted. The 8 ``fabric_clk`` cycles after a
 core reset (section 6) count only cycles in which the clock runs.
 
-.. begin generated clocks: run F16, sign-off run SO6
+.. begin generated clocks: run F17, sign-off run SO7
 
-The port skew check of run F16 measured the clock arrival at the port
+The port skew check of run F17 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
 as given below.
 
 =========== ========== ========= ============== ==============
 Interface   Clock      Registers SS (ps)        FF (ps)
 =========== ========== ========= ============== ==============
-data_in     core_clk   270       277.7 to 358.6 192.5 to 241.3
-data_out    core_clk   151       275.0 to 286.1 189.3 to 198.1
-scalar_out  core_clk   532       276.9 to 285.8 190.5 to 199.5
-descriptors core_clk   260       283.0 to 289.3 197.0 to 202.4
-ahb         fabric_clk 90        80.2 to 82.9   51.7 to 54.4
+data_in     core_clk   270       280.0 to 363.5 194.8 to 245.8
+data_out    core_clk   151       278.4 to 290.2 192.1 to 201.5
+scalar_out  core_clk   532       281.0 to 289.8 194.0 to 203.1
+descriptors core_clk   260       286.6 to 294.7 200.4 to 207.1
+ahb         fabric_clk 90        80.1 to 82.8   51.6 to 54.3
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run SO6 gives below.
+clock, which sign-off run SO7 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-core_clk   286.6   227.5   195.5
+core_clk   287.9   228.7   196.6
 fabric_clk 81.5    63.2    53.0
 ========== ======= ======= =======
 
-The Liberty models of run F16 give the least and the greatest clock latency
+The Liberty models of run F17 give the least and the greatest clock latency
 inside the block below, for the rising edge at the clock pin
 (min_clock_tree_path and max_clock_tree_path). A top-level clock tree takes
 them as the insertion delay of the block.
@@ -292,12 +291,12 @@ them as the insertion delay of the block.
 ========== =========== =========== =========== ===========
 Clock      SS min (ps) SS max (ps) FF min (ps) FF max (ps)
 ========== =========== =========== =========== ===========
-core_clk   236.9       392.1       158.9       298.9
-fabric_clk 70.2        76.3        47.0        51.5
+core_clk   237.7       361.1       159.5       252.6
+fabric_clk 70.2        76.2        46.9        51.4
 ========== =========== =========== =========== ===========
 
-The data_in port registers reach up to 72.1 ps from the mean at SS and 45.8 ps
-at FF (run F16), which is set by the registers that are clocked late on
+The data_in port registers reach up to 75.5 ps from the mean at SS and 49.2 ps
+at FF (run F17), which is set by the registers that are clocked late on
 purpose.
 
 .. end generated clocks
@@ -385,9 +384,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F16, sign-off run SO6
+.. begin generated ir: run F17, sign-off run SO7
 
-Sign-off run SO6 gives the static drop below at the workload's activity (88.2
+Sign-off run SO7 gives the static drop below at the workload's activity (88.1
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -395,8 +394,8 @@ together, so the top level may lose what the block leaves.
 ==== =============== ================== =====================
 Rail Block           Worst at (um)      Left to the top level
 ==== =============== ================== =====================
-VDD  0.53% (3.72 mV) (98.820, 130.410)  1.47% (10.28 mV)
-VSS  0.51% (3.54 mV) (146.340, 119.880) 1.49% (10.46 mV)
+VDD  0.49% (3.41 mV) (98.820, 130.410)  1.51% (10.59 mV)
+VSS  0.46% (3.19 mV) (146.340, 119.880) 1.54% (10.81 mV)
 ==== =============== ================== =====================
 
 .. end generated ir
@@ -409,9 +408,10 @@ roraima_vpu_ir.png.
 
 The map comes from the flow's own analysis at SS and 0.63 V with the
 workload's power of each instance (``make ir-workload``), which gave 0.66% on
-VDD and 0.51% on VSS on run F14 and 0.61% and 0.56% on run F16. The same analysis with OpenROAD's default
+VDD and 0.51% on VSS on run F14, 0.61% and 0.56% on run F16, and 0.55% and
+0.50% on run F17. The same analysis with OpenROAD's default
 activity (223 mW), well above the workload's, gave 2.06% and 2.05% on run F12
-of the previous netlist. It was not run on F13, F14 or F16, and it stands only as
+of the previous netlist. It was not run on F13, F14, F16 or F17, and it stands only as
 a margin figure.
 
 8 Scan
@@ -424,9 +424,9 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F16, sign-off run SO6
+.. begin generated scan: run F17, sign-off run SO7
 
-The scan shift check of run F16 traced the chains of the final netlist as
+The scan shift check of run F17 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs
 from QN to SI.
 
@@ -453,7 +453,7 @@ out.
   derate their arcs by 10%, and every path through an SRAM, in the sign-off
   and in the Liberty models, is an estimate.
 - Liberty models exist for SS and FF, in the functional mode only. The
-  typical corner was timed by the sign-off (run SO6) but has no model, and
+  typical corner was timed by the sign-off (run SO7) but has no model, and
   the scan shift mode is delivered as its SDC.
 - OpenSTA disables the clock arcs of the kit's ICG cells once their SE pin
   is held at 1. A shift-mode run with the kit's Liberty therefore leaves the
@@ -463,17 +463,11 @@ out.
   unconstrained.
 - The kit has one set of extraction rules, so the SS and FF SPEF files carry
   the same parasitics, and only the cells differ between the corners.
-- DRC ran the kit's deck on 103 of the die's 513 windows (run SO6). The SRAMs
+- DRC ran the kit's deck on 103 of the die's 513 windows (run SO7). The SRAMs
   have no layout in the kit and are black boxes in DRC, in LVS and in the GDS,
   where they are empty cells that the chip team must fill.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
-  pins of the cells, with no device extracted (run SO6).
+  pins of the cells, with no device extracted (run SO7).
 - The kit has no antenna rules, so antennas were not checked.
-- The slew check fails on run F16: 86 pins at SS, 81 at TT and 100 at FF,
-  the loads of placement buffers ``place10119`` (BUFx5, 104 loads) and
-  ``place10215`` (BUFx24, 137 loads), have a slew over the library's 320 ps,
-  at worst 0.368 ns at FF (sign-off run SO6). Setup and hold were timed with
-  those slews and passed, but the cells' tables end at 320 ps, so the delays
-  of those pins are extrapolated.
 - The IR analysis is static. Dynamic drop, electromigration and crosstalk were
   not analysed.

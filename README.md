@@ -10,7 +10,7 @@ is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F16, drawn by the final stage without the supply
+The routed block of run F17, drawn by the final stage without the supply
 grid. The nine SRAM macros stand along the north edge with
 the logic below them, and the reserved M7 bands run north to south.
 
@@ -26,7 +26,7 @@ The design is described by the following documents.
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
-| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F14 (sign-off run SO4) |
+| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F17 (sign-off run SO7) |
 | runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO4 |
 | runs/own_checks.rst | The project's own checks and their failure cases |
 
@@ -67,10 +67,10 @@ together with a run of that check on a bad input that must fail.
 
 A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
-passed 7 of 7 steps in 12.2 minutes at commit 0ae6e2e, beside sign-off run
-SO6 (18.6 minutes at commit 2c5bdbd, beside the tree and global-route stages
-of a layout run). Beside a routing run it has taken up
-to 24.9 minutes (commit 5efdca2). The aim of 20 minutes is therefore met
+passed 7 of 7 steps in 12.2 minutes at commit 0ae6e2e beside sign-off run
+SO6, and in 30.2 minutes at commit e0b1fbf beside sign-off run SO7 on a
+slower machine. Beside a routing run it has taken up to 24.9 minutes
+(commit 5efdca2). The aim of 20 minutes is therefore met
 only on a machine that is not busy otherwise, because synthesis (6 minutes,
 most of it in ABC on one thread) and global placement (9 to 13 minutes)
 alone take about 16 minutes.
@@ -94,21 +94,25 @@ not committed.
 ## 4 Results
 
 The RTL of commit 9179d61 (section 5) was laid out anew by the whole flow,
-not by an ECO on the database of release 1.0: build B5 is ``make final`` at
-commit 5987b0c in an empty build folder, run F16. The flow's own ECO stage
-(flow/eco.tcl, threshold-voltage swaps on the routed database) is part of
-every run and swapped four cells in run E17. No other ECO script or patch
-exists for an earlier database: the structural ECO of build B1
-(flow/eco_route.tcl) was removed before release 1.0 and runs at commit
-fb3549f. Sign-off run SO6 (``make signoff SIGNOFF_RECORD=--record
-FLOW_RUN=F16 SIGNOFF_RUN=SO6 THREADS=12`` at commit 0ae6e2e) ended in
-SIGNOFF FAIL on one check, electrical: 86 pins at SS and 100 at FF have a
-slew over the library's 320 ps, at worst 0.368 ns, on the loads of two
-placement buffers. The six items stand in signoff/pending. Every other
-check and target passed, and runs/signoff.csv and the generated tables of
-the integration notes come from run SO6 (runs.rst section 16). The figures
-of both runs are given in the table below; the text after it tells of
-release run RL1.
+not by an ECO on the database of release 1.0: build B6 is ``make final`` at
+commit 03b7d82 in an empty build folder, run F17. The flow's own ECO stages
+are part of every run: the electrical ECO (flow/eco_electrical.tcl) found no
+pin over a slew or capacitance limit on the routed SPEF and changed
+nothing, and the threshold-voltage ECO (flow/eco.tcl) swapped 15 cells. No
+other ECO script or patch exists for an earlier database: the structural
+ECO of build B1 (flow/eco_route.tcl) was removed before release 1.0 and
+runs at commit fb3549f. Sign-off run SO7 (``make signoff
+SIGNOFF_RECORD=--record FLOW_RUN=F17 SIGNOFF_RUN=SO7 THREADS=12`` at
+commit e0b1fbf) gave:
+
+    SIGNOFF PASS roraima_vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff`` reported 10 steps passed, 0 open and 0 failed in 66
+minutes. runs/signoff.csv, runs/loop_report.rst, the pictures in runs/ and
+the generated tables of the integration notes come from run SO7 (runs.rst
+section 17). The earlier database of the same RTL (run F16, sign-off run
+SO6) failed on slew; the fix is a fanout limit of 32 in every electrical
+repair and no buffer removal in the setup repair of global route.
 
 The release figures below come from build B3 and its release run RL1, which gave
 SIGNOFF PASS. Build B3 is the clean build B2 carried on in its own clone
@@ -127,29 +131,29 @@ the release commit a10406d, which runs ``signoff run
 signoff/roraima_vpu.toml --release`` beside the views, the own checks and
 the mutant proofs. Runs are listed in runs/runs.rst.
 
-The targets and the figures of runs RL1 and SO6 are given below.
+The targets and the figures of runs RL1 and SO7 are given below.
 
-| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO6 (run F16, RTL 9179d61) |
+| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO7 (run F17, RTL 9179d61) |
 |---|---|---|---|
 | Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 |
 | Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 98.81% lines, 98.05% branches (test plan 5, commit 6ec2b38); coverage check passed |
 | Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 | 93.3% and 100% (28 of 30, 20 of 20; test plan 5, commit 6ec2b38); survivors 2 and 26 proved equivalent (`make mutant-proofs`) |
 | Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) | pass |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF | setup +9.8 ps at SS, hold +1.4 ps |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF | setup +5.7 ps at SS, hold +1.3 ps |
 | Clock slew at TT | at most 60 ps | 49.9 ps | pass (clocks, 16 of 16) |
 | Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS | pass |
-| Slew at every pin, SS, TT and FF | at most the library's 320 ps | pass | **fail**: 86 pins at SS, 81 at TT, 100 at FF, worst 0.368 ns (signoff/pending) |
+| Slew at every pin, SS, TT and FF | at most the library's 320 ps | pass | pass (electrical, 13 of 13) |
 | Port buffers | a buffer at every port | pass, buffers inserted at placement | pass |
-| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing | 97,154 synthesized, 100,126 after routing |
-| SLVT share | at most 28% of cells | 3.14% | 3.51% |
-| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 | 53.55%, die aspect 1.390 |
+| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing | 97,154 synthesized, 101,627 after routing |
+| SLVT share | at most 28% of cells | 3.14% | 3.57% |
+| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 | 53.70%, die aspect 1.390 |
 | Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) | 48,933 um2, the outline of RL1 |
-| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS | 0 (run G13), 17 bands clear |
+| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS | 0 (run G15), 17 bands clear |
 | Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit | pass: 0 routing violations, DRC on 103 of 513 windows, LVS by metal tracing |
-| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst | sum loop +24.3 ps setup (SS), +15.4 ps hold (FF) |
-| Power, workload run | reported | 86.8 mW at TT | 88.2 mW at TT |
-| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS | 0.53% VDD, 0.51% VSS |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F16; the notes' generated tables matched the build |
+| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst | both loops +18.2 ps setup (SS), +15.1 ps hold (FF); runs/loop_report.rst |
+| Power, workload run | reported | 86.8 mW at TT | 88.1 mW at TT |
+| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS | 0.49% VDD, 0.46% VSS |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F17; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan), in the bench
 check of release run RL1, fed 512 groups of the 4,096-element row in 512
@@ -179,11 +183,11 @@ AHB-Lite bridge, which could end every transfer with ERROR after
 for runs of one-beat splits, which had bubbles (test plan, sections 2.4 and
 2.5).
 
-The database of the present RTL (run F16) is not signed off: sign-off run
-SO6 failed on slew only (section 4), and the six items stand in
-signoff/pending. The block as released (release run RL1, SIGNOFF PASS with
-``--release`` at commit a10406d) has the RTL before the mends. The
-following is closed:
+The database of the present RTL (run F17) is signed off: sign-off run SO7
+gave SIGNOFF PASS with ``--record`` (section 4), and nothing stands in
+signoff/pending. It is not released: no run with ``--release`` was made on
+it, and release 1.0 (release run RL1 at commit a10406d) has the RTL before
+the mends. The following is closed:
 
 - the specification with the planned size and the table of cells by unit,
   the interface, the design review, the test plan and the integration notes
@@ -198,30 +202,33 @@ following is closed:
   own stage: port buffers at placement; leaf clock drivers, clock slew held
   to a 25 ps estimate, scan chains by clock leaf and the typical corner at
   the clock tree; hold repaired to a 10 ps margin at the tree and global
-  route, with the scan inputs repaired 20 ps early; the ECO as
-  threshold-voltage swaps on the routed database only, with no reroute (it
-  found nothing to repair in run E15);
+  route, with the scan inputs repaired 20 ps early; electrical repair with
+  25% slew and 10% capacitance margins and a fanout limit of 32 at
+  placement and global route, where setup repair keeps buffers and is
+  followed by electrical and setup repair again; on the routed database an
+  electrical ECO (repair_design with incremental placement and routing,
+  run only when a pin is over a limit on the extracted SPEF) and a
+  threshold-voltage ECO with no reroute;
 - the routed utilization of 53.55% and the die of 48,933 um2, within their
-  targets (run SO6; the core is held at the outline of release 1.0);
-- the IR map at the workload's activity and the hand-off views, built from
-  the database of run F16; runs/loop_report.rst and runs/worst_paths.rst
-  are still the records of run SO4 on run F14, and the loop report of run
-  SO6 (sum loop +24.3 ps setup at SS, +15.4 ps hold at FF) passed but was
-  not written to runs/;
+  targets (run SO7: 53.70%; the core is held at the outline of release 1.0);
+- the IR map at the workload's activity (0.55% on VDD and 0.50% on VSS in
+  the flow's analysis) and the hand-off views, built from the database of
+  run F17, and runs/loop_report.rst from the same database;
 - the project's own checks, each shown failing once on a bad input.
 
 The following is open or limited:
 
-- Slew on run F16: 86 pins at SS, 81 at TT and 100 at FF are over the
-  library's 320 ps, at worst 0.368 ns, on the loads of placement buffers
-  place10119 and place10215 (signoff/pending, runs.rst section 16). The
-  timing repair of the global-route stage merged loads onto place10119
-  after the stage's electrical repair; the cause on place10215 was not
-  found. A further run with electrical repair after that timing repair and
-  in the ECO stage is needed, and was not made.
+- The repair round of the electrical ECO has not run on any database: in
+  run EE1 it found no pin over a limit and passed the database on. Its
+  routing code repeats that of flow/detail_route.tcl; sharing it would
+  change the routing stage's inputs.
+- runs/worst_paths.rst is still the record of run SO4 on run F14 (the RTL
+  before the mends); it was not written again for run SO7.
+- Detailed routing of build B6 took 1 h 50 min against 50 minutes for the
+  same stage of build B5 on another machine (runs.rst section 17).
 
-- CI took 12.2 and 18.6 minutes beside lighter loads and up to 25 minutes
-  beside heavier runs, against the aim of 20 (section 3).
+- CI took 12.2 minutes beside a sign-off run and up to 30.2 minutes beside
+  heavier loads, against the aim of 20 (section 3).
 - The tree stage runs its slew passes before timing repair. Repair and
   legalization then left one leaf at a 29.9 ps estimate, over the 25 ps
   target, which routed under the limit (runs.rst section 14).
