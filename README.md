@@ -27,7 +27,7 @@ The design is described by the following documents.
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
 | runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F17 (sign-off run SO7) |
-| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO4 |
+| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO7 |
 | runs/own_checks.rst | The project's own checks and their failure cases |
 
 ## 2 Tools
@@ -213,7 +213,8 @@ the mends. The following is closed:
   targets (run SO7: 53.70%; the core is held at the outline of release 1.0);
 - the IR map at the workload's activity (0.55% on VDD and 0.50% on VSS in
   the flow's analysis) and the hand-off views, built from the database of
-  run F17, and runs/loop_report.rst from the same database;
+  run F17, and runs/loop_report.rst and runs/worst_paths.rst from the same
+  database;
 - the project's own checks, each shown failing once on a bad input.
 
 The following is open or limited:
@@ -222,8 +223,6 @@ The following is open or limited:
   run EE1 it found no pin over a limit and passed the database on. Its
   routing code repeats that of flow/detail_route.tcl; sharing it would
   change the routing stage's inputs.
-- runs/worst_paths.rst is still the record of run SO4 on run F14 (the RTL
-  before the mends); it was not written again for run SO7.
 - Detailed routing of build B6 took 1 h 50 min against 50 minutes for the
   same stage of build B5 on another machine (runs.rst section 17).
 
