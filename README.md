@@ -108,9 +108,9 @@ commit e0b1fbf) gave:
     SIGNOFF PASS roraima_vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and ``make signoff`` reported 10 steps passed, 0 open and 0 failed in 66
-minutes. runs/signoff.csv, runs/loop_report.rst, the pictures in runs/ and
-the generated tables of the integration notes come from run SO7 (runs.rst
-section 17). The earlier database of the same RTL (run F16, sign-off run
+minutes. runs/signoff.csv, runs/loop_report.rst, runs/worst_paths.rst, the
+pictures in runs/ and the generated tables of the integration notes come
+from run SO7 (runs.rst section 17). The earlier database of the same RTL (run F16, sign-off run
 SO6) failed on slew; the fix is a fanout limit of 32 in every electrical
 repair and no buffer removal in the setup repair of global route.
 
