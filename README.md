@@ -221,8 +221,9 @@ The following is open or limited:
 
 - The repair round of the electrical ECO has not run on any database: in
   run EE1 it found no pin over a limit and passed the database on. Its
-  routing code repeats that of flow/detail_route.tcl; sharing it would
-  change the routing stage's inputs.
+  routing code repeats that of flow/detail_route.tcl, and its loading of
+  the routed database and SPEF that of flow/eco.tcl; sharing them would
+  change the inputs of those stages.
 - Detailed routing of build B6 took 1 h 50 min against 50 minutes for the
   same stage of build B5 on another machine (runs.rst section 17).
 
