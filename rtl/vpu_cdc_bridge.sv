@@ -32,7 +32,9 @@ module vpu_cdc_bridge (
     // status keeps its line high until the far status falls. A domain reset
     // that arrives in PHASE_RELEASE starts a new episode only after the far
     // status has fallen, so no status edge is ever taken as an answer to a
-    // different episode. Only a real domain reset starts an episode.
+    // different episode, or once the far status has stayed high for 32
+    // cycles, which only a far half held in its own episode does. Only a real
+    // domain reset starts an episode.
     localparam logic [1:0] PHASE_RUN     = 2'd0;
     localparam logic [1:0] PHASE_RESET   = 2'd1;
     localparam logic [1:0] PHASE_RELEASE = 2'd2;
@@ -98,11 +100,18 @@ module vpu_cdc_bridge (
     // Power-up can leave the fabric half in its own episode, waiting for the
     // core line to rise, while the core half waits in PHASE_RELEASE for the
     // fabric line to fall. A core line that stays low for 32 fabric cycles of
-    // that wait is taken as the answer. The watchdog only marks the core line
-    // as seen and never starts an episode, so it cannot race a reset release.
+    // that wait is taken as the answer; in PHASE_RESET the watchdog only marks
+    // the core line as seen.
+    //
+    // Power-up can also leave the fabric half in PHASE_RELEASE under its own
+    // reset while the core half, held in its reset, keeps its line and the
+    // acknowledge high. A fabric half in that state that sees either high for
+    // 32 fabric cycles starts its own episode, so it leaves every power-up
+    // state within the joint power-up reset.
     always_ff @(posedge fabric_clk)
-        if ((fabric_phase == PHASE_RESET) & fabric_own_reset & ~core_status_seen
-            & ~core_status_sync & ~release_stuck)
+        if (~release_stuck
+            & (((fabric_phase == PHASE_RESET) & fabric_own_reset & ~core_status_seen & ~core_status_sync)
+               | ((fabric_phase == PHASE_RELEASE) & fabric_rst & (core_status_sync | acknowledge_sync))))
             release_count <= release_count + 5'd1;
         else
             release_count <= 5'd0;
@@ -135,6 +144,11 @@ module vpu_cdc_bridge (
                         fabric_status <= 1'b1;
                         fabric_own_reset <= 1'b1;
                         core_status_seen <= 1'b0;
+                    end else if (release_stuck) begin
+                        fabric_phase <= PHASE_RESET;
+                        fabric_status <= 1'b1;
+                        fabric_own_reset <= 1'b1;
+                        core_status_seen <= core_status_sync;
                     end
                 end
                 default: begin
@@ -241,9 +255,17 @@ module vpu_cdc_bridge (
     // halves answering each other, each waiting for the other line to fall.
     // A core half that answers and sees the fabric line high for 32 cycles
     // therefore takes the episode as its own and leaves it.
+    //
+    // Power-up can leave the core half in PHASE_RELEASE under its own reset
+    // while the fabric half, held in its reset, keeps its line high. A core
+    // half in that state that sees the fabric line high for 32 cycles starts
+    // its own episode, so it leaves every power-up state within the joint
+    // power-up reset.
     always_ff @(posedge clk)
-        if ((core_phase == PHASE_RESET) & ~core_release_stuck
-            & (core_own_reset ? (~fabric_status_seen & ~fabric_status_sync) : fabric_status_sync))
+        if (~core_release_stuck
+            & (((core_phase == PHASE_RESET)
+                & (core_own_reset ? (~fabric_status_seen & ~fabric_status_sync) : fabric_status_sync))
+               | ((core_phase == PHASE_RELEASE) & rst & fabric_status_sync)))
             core_release_count <= core_release_count + 5'd1;
         else
             core_release_count <= 5'd0;
@@ -283,8 +305,18 @@ module vpu_cdc_bridge (
                         response_error <= 1'b1;
                 end
                 PHASE_RELEASE: begin
-                    if (~fabric_status_sync)
+                    if (~fabric_status_sync) begin
                         core_phase <= PHASE_RUN;
+                    end else if (core_release_stuck) begin
+                        core_phase <= PHASE_RESET;
+                        core_hold <= 3'd7;
+                        core_status <= 1'b1;
+                        core_own_reset <= 1'b1;
+                        fabric_status_seen <= 1'b1;
+                        acknowledge <= 1'b1;
+                        if (~acknowledge)
+                            response_error <= 1'b1;
+                    end
                 end
                 default: begin
                     if (core_hold != 3'd0) begin
