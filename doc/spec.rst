@@ -476,7 +476,8 @@ runs as follows.
   far line falls. The fabric half answers only a core line that comes with
   the acknowledge (see below), so it never answers an answer.
 - A reset that arrives while a half waits for the far line to fall starts a new
-  episode after that.
+  episode after that, or once the far line has stayed high for 32 of the
+  half's cycles (see below).
 - A half leaves its episode only when the far handshake line is low.
 - Every level of ``core_status`` lasts at least 8 core cycles, so the fabric
   half sees every change (section 6.1).
@@ -493,11 +494,22 @@ half in its own episode, waiting for the far line to rise, while the far half
 waits for that line to fall. A half in its own episode that has not seen the
 far line high, and sees it low for 32 of its own cycles, therefore takes the
 episode as answered, whether or not its own reset is still asserted. A far
-half that can answer does so within four fabric cycles. A fabric clock that
-stops or starts during an episode can still leave both halves answering each
-other, so a core half that answers and sees the fabric line high for 32 core
-cycles takes the episode as its own and leaves it. These counts only end a
-wait and never start an episode, so only a domain reset starts one.
+half that can answer does so within four fabric cycles.
+
+Power-up can also leave a half under its own reset waiting for the far line
+to fall, while the far half, held in its reset, keeps that line high. The
+fabric half also waits there for the acknowledge, which a core half in reset
+holds high. A half that waits so under its own reset and sees the far line
+(fabric half: the far line or the acknowledge) high for 32 of its own cycles
+starts its own episode and takes the far line as seen. Both counts end well
+within the joint power-up reset of section 6.2, so the bridge leaves every
+power-up state whatever the order in which the resets are then released.
+
+A fabric clock that stops or starts during an episode can still leave both
+halves answering each other, so a core half that answers and sees the fabric
+line high for 32 core cycles takes the episode as its own and leaves it.
+A count starts an episode only while the half's own reset is asserted, so
+only a domain reset starts one.
 
 6.4 Scan
 --------
