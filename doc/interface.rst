@@ -147,10 +147,11 @@ ERROR decided in the core domain            8
 size or alignment ERROR                     2
 ERROR while the core domain is in reset     4 at most
 first transfer after a fabric reset         up to 5 more than above
+STATS access while SOFTMAX descriptors run  up to 7 more than above
 =========================================== ===================
 
-An access to STATS waits longer while SOFTMAX descriptors run, for their
-statistics write-backs (Roraima-VPU vector unit specification, section 5).
+A STATS access waits for the statistics write-backs and finishes of running
+SOFTMAX descriptors (Roraima-VPU vector unit specification, section 5).
 
 The address map is given below.
 
@@ -199,6 +200,7 @@ AHB-Lite write to GAIN, RMSNORM or LOAD_GAIN pending    ERROR, no effect, GAIN_R
                                                         the descriptor until the RMSNORM's pass 2 has read its
                                                         last gain word or the LOAD_GAIN has written its last word
 AHB-Lite read of GAIN during RMSNORM                    returns the stored word; pass 2 waits one cycle
+AHB-Lite read of GAIN during LOAD_GAIN                  returns the old or the new word (order free)
 AHB-Lite access to a TABLE, STATE or STATS word in use  lands between two accesses of the operation, which sees
                                                         either value (order free). This covers a queued operation,
                                                         because operations read these words when they run, not

@@ -176,18 +176,16 @@ passed, 0 open and 0 failed.
 
 ## 5 Status
 
-The RTL is frozen at commit 9179d61, the last commit that changed rtl/. The
-changes after the earlier freeze at 98cbf35 mend the reset handshake of the
-AHB-Lite bridge, which could end every transfer with ERROR after
-``core_rst_n`` was released well before HRESETn, and size the softmax state
-for runs of one-beat splits, which had bubbles (test plan, sections 2.4 and
-2.5).
+The RTL is frozen at commit c39f44f, the last commit that changed rtl/. The
+bridge leaves every power-up state within the joint power-up reset, in
+either release order (specification, section 6.3), and the softmax state
+takes runs of one-beat splits without bubbles.
 
-The database of the present RTL (run F17) is signed off: sign-off run SO7
-gave SIGNOFF PASS with ``--record`` (section 4), and nothing stands in
-signoff/pending. It is not released: no run with ``--release`` was made on
-it, and release 1.0 (release run RL1 at commit a10406d) has the RTL before
-the mends. The following is closed:
+The last signed-off database (run F17) holds the RTL of commit 9179d61,
+before the bridge's power-up mend: sign-off run SO7 gave SIGNOFF PASS with
+``--record`` (section 4). No database of the present RTL has been signed off
+yet. Release 1.0 (release run RL1 at commit a10406d) has an older RTL. The
+following is closed:
 
 - the specification with the planned size and the table of cells by unit,
   the interface, the design review, the test plan and the integration notes
