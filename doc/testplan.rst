@@ -465,10 +465,10 @@ The following are not checked by these runs.
 ====================
 
 The mutation run ``signoff run signoff/roraima_vpu.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 6ec2b38 caught 28 of the 30
+lock,design,bench,coverage,mutants -j 4`` at commit c39f44f caught 28 of the 30
 mutants of the main draw (93.3%), with two more proved equivalent by the
 command, and all 20 of the control draw (100%). The mutation check took
-192 s.
+341 s.
 
 The two survivors of the main draw are numbers 2 and 26. Both are proved
 equivalent by the formal proofs of section 5.1. The sign-off command left
@@ -527,19 +527,18 @@ PASS and after 900 s without a verdict. The miters and their scripts are in
 
 A proof holds only under the assumptions that its miter states. They are
 given below with the engine and the run time of each proof, from ``make
-mutant-proofs`` at commit 6ec2b38, where
-both passed.
+mutant-proofs`` at commit c39f44f, where both passed.
 
 =================== ============================================================ ==================
 Mutant              Assumptions                                                  Engine and time
 =================== ============================================================ ==================
 ``fabric_start``    Each domain's inputs change only as its own clock rises.     k-induction
                     The two clocks never rise together, and ``core_clk`` rises   (yices), depth 16,
-                    two or three times in every ``fabric_clk`` period. That      4 s
+                    two or three times in every ``fabric_clk`` period. That      11 s
                     holds at any phase for a 1.0 GHz ``core_clk`` against a
                     ``fabric_clk`` from 375 to 400 MHz. A slower ``core_clk``
                     against the same ``fabric_clk`` is not covered.
-``vpu_clock_gate``  Each formal step is half a ``core_clk`` cycle, and the       PDR (ABC), 48 s
+``vpu_clock_gate``  Each formal step is half a ``core_clk`` cycle, and the       PDR (ABC), 57 s
 clock inverted      inputs change only as ``core_clk`` rises. ``scan_en`` is
                     low, as the sign-off configuration holds it. ``write`` is
                     high only with ``from_table`` high, because the sequencer
@@ -568,7 +567,7 @@ register half a cycle after the mutant has loaded it (step 1, at commit
 A miter that compared nothing would pass as well, so ``make
 mutant-proofs-bad`` runs both on a mutant that is not equivalent and passes
 only when each ends in a counterexample. The cases and their first failing
-step at commit 6ec2b38 are listed below. The bridge case fails on the
+step at commit c39f44f are listed below. The bridge case fails on the
 ``write_data`` lemma, and a bounded run with the output comparison alone
 showed an output differ at step 9.
 
