@@ -581,3 +581,169 @@ Patch                                 Mutation                                  
 ``rope_word_enable_bad.patch``        the gate of slot word 2 is enabled in every cycle    FAIL,
                                                                                            step 2
 ===================================== ==================================================== ==========
+
+6 Host port unit testbenches
+============================
+
+Two unit testbenches drive ``vpu_host`` alone, instantiated as ``u_dut``,
+through its AHB-Lite port. A model of the sequencer's memory port stands in
+for the memories and returns read data two core cycles after the grant.
+Unlike the top-level testbench, both reach inside the device, so neither is
+part of the sign-off configuration. Each runner builds its testbench in
+Verilator (``--binary --timing``) and in Icarus (``-g2012``), stops with a
+message when a tool or a source file is missing, and fails unless every run
+prints the line ``PASS``. ``SEED`` sets the seed, 1 by default. The
+testbenches, in ``tests/unit`` under their module names, and their commands
+are listed below.
+
+=========================== ================================ ==================================================
+Testbench                   Command                          Runs
+=========================== ================================ ==================================================
+``vpu_host_tb``             ``tests/unit/run_host.sh``       RTL synchronizers and late-resolving synchronizers
+                                                             in Verilator, four-state in Icarus
+``vpu_bridge_power_up_tb``  ``tests/unit/run_power_up.sh``   fabric clock of 2,500 ps and of 2,667 ps in
+                                                             Verilator, 2,500 ps in Icarus
+=========================== ================================ ==================================================
+
+6.1 Host port testbench
+-----------------------
+
+``vpu_host_tb`` drives ``rst`` directly and runs ``fabric_clk`` at 2.503 ns,
+so the fabric edges pass through every phase of the core clock about every
+170 fabric cycles. Its AHB-Lite master pipelines transfers as the protocol
+allows. Every ERROR response must take exactly two cycles, the slave must be
+idle while HRESETn is low, and no transfer may wait more than 400 fabric
+cycles. The memory model checks that request fields hold until the grant,
+that ``mem_lock`` covers each merge from its read to its write, and that
+every address is in range. The tests run in the order below.
+
+================================ ==========================================================================
+Test                             Content
+================================ ==========================================================================
+power-up                         a read of ID in the first cycle with HRESETn high after a joint reset, and
+                                 no host output unknown
+registers                        reset values of ID, STATUS, FLAGS, BADCOUNT and EPSILON, STATUS BUSY, an
+                                 EPSILON write and its port, FLAGS and BADCOUNT from core pulses and their
+                                 clearing, a flag or count in the cycle of a clearing write, BADCOUNT
+                                 saturation at 65,535, 100 back-to-back reads, and the latency of 50
+                                 register reads and writes
+errors                           every HSIZE but 2, unaligned and unmapped addresses, writes to ID and
+                                 STATUS, a refused gain write (ERROR, no effect, GAIN_REFUSED set), and
+                                 IDLE, BUSY and unselected transfers pipelined with real ones
+memories                         the first and last word and word 37 of each window read lane by lane,
+                                 each lane merged alone with the other lanes unchanged, and read back
+random traffic                   3,000 transfers in bursts of up to six with grant delays of 0 to 3
+                                 cycles, compared with a shadow of every word
+fabric reset, acknowledge high   16 fabric resets of three cycles while the acknowledge is high, each
+                                 followed by a read in the first cycle with HRESETn high
+fabric reset during a merge      a fabric reset while the CSR block waits for its write grant, after which
+                                 the merge completes and the next read returns ID
+core reset in a write            12 core resets of seven cycles during a write, which must end with ERROR,
+                                 and an access in the first cycle after the reset, which may end OKAY or
+                                 ERROR but with the matching effect
+core held in reset               20 transfers during a 400-cycle core reset, alone and across a fabric
+                                 reset, each ending with ERROR within four data-phase cycles
+reset storm                      random core, fabric and overlapping resets (200 in Verilator, 20 in
+                                 Icarus) under reads of ID and memory words, every read that ends OKAY
+                                 returning its word
+================================ ==========================================================================
+
+The second Verilator run replaces ``vpu_sync`` with a model that resolves a
+changed input one cycle late at random (``SYNC_JITTER``), so two lines
+launched together can arrive a cycle apart.
+
+6.2 Bridge power-up testbench
+-----------------------------
+
+``vpu_bridge_power_up_tb`` checks that the host port works after any
+power-up state of ``vpu_cdc_bridge``. It derives ``rst`` from ``core_rst_n``
+through a ``vpu_sync`` on ``core_clk``, as ``roraima_vpu`` does, so ``rst``
+follows the pin two core edges late. ``core_clk`` runs at 1.0 GHz and
+``fabric_clk`` at the period given by ``+fabric_ps``. A share of the fabric
+cycles chosen at random (``+stretch``, 15% by default) lasts 50 ps longer, so
+the two clocks drift as free-running oscillators do. Each power-up runs as
+follows.
+
+1. Both resets fall together just after a fabric edge. 100 ps after the next
+   fabric edge, clear of any core edge, every flip-flop of the bridge, of its
+   four synchronizers, of the core reset synchronizer, of the slave and of
+   the CSR block is written with a random value, and a pattern from the
+   table below is written over some of them.
+2. Both resets stay low for 64 to 70 fabric cycles, chosen at random. At the
+   end neither half of the bridge may be in PHASE_RELEASE.
+3. The first reset rises 200 ps after a fabric edge and the second 0 to 40
+   fabric cycles later. HRESETn always changes 200 ps after a fabric edge,
+   and a ``core_rst_n`` released second rises at a random point of its
+   fabric cycle.
+4. Six pipelined transfers follow: reads of ID, EPSILON and STATUS, a write
+   to a random TABLE lane, its read-back and a second read of ID. Each must
+   end OKAY within 400 fabric cycles with ``0x52560108``, ``0x00003728``, 0,
+   the written value and ``0x52560108``.
+
+Every spacing is run in three cases, which differ in the release order and
+in the fabric edge that takes the first address phase. They are listed
+below.
+
+============================== ====================== ==========================================================
+Case                           Released first         First address phase
+============================== ====================== ==========================================================
+HRESETn first                  ``ahb_hresetn``        first edge at least 8 fabric periods after ``core_rst_n``
+                                                      rises
+core_rst_n first               ``core_rst_n``         as above, and never before the first cycle with HRESETn
+                                                      high
+core_rst_n first, late start   ``core_rst_n``         first edge at least 8 fabric periods after HRESETn rises
+============================== ====================== ==========================================================
+
+The pattern follows the round and the spacing, so every case and spacing
+meets each pattern equally often. The patterns are listed below.
+
+======= ============================ ========================================================================
+Pattern Name                         Fields written over the random state
+======= ============================ ========================================================================
+0       random                       none
+1       core release                 core half in PHASE_RELEASE with ``acknowledge`` high, fabric half in
+                                     any other phase code
+2       fabric release               fabric half in PHASE_RELEASE, core half in any other phase code
+3       both release                 both halves in PHASE_RELEASE, ``acknowledge`` high
+4       core own episode             core half in PHASE_RESET of its own episode with its line high and the
+                                     fabric line not seen, fabric half in PHASE_RELEASE
+5       fabric own episode           fabric half in PHASE_RESET of its own episode with its line high and the
+                                     core line not seen, core half in PHASE_RELEASE
+6       watchdogs near 31            both release counters at 29 to 31
+7       core release, lines settled  pattern 1 with the fabric half in PHASE_RESET, its line high, and every
+                                     synchronizer stage equal to its line
+======= ============================ ========================================================================
+
+The testbench prints the failed power-ups per case and spacing and per
+pattern, and the first 20 failures (``+details``) with the written state and
+the transfers that failed. It ends with ``PASS`` only when no transfer
+failed and no half stayed in PHASE_RELEASE, and a watchdog on simulated time
+stops a run that hangs. ``ROUNDS`` sets the rounds of the two Verilator runs,
+400 by default, and one round is one power-up for every case and spacing, so
+a run of 400 rounds holds 49,200 power-ups. The Icarus run takes 4 rounds.
+``BRIDGE`` names a bridge source to build in place of
+``rtl/vpu_cdc_bridge.sv``.
+
+At commit ee7076c, whose RTL is that of commit c39f44f,
+``tests/unit/run_power_up.sh`` passed with the figures below in 89 s of wall
+time, builds included.
+
+============== =========== ================== ========== ====================
+Simulator      Fabric      Power-ups          Failed     Halves left in
+               period (ps)                    transfers  PHASE_RELEASE
+============== =========== ================== ========== ====================
+Verilator      2,500       49,200             0          0
+Verilator      2,667       49,200             0          0
+Icarus         2,500       492                0          0
+============== =========== ================== ========== ====================
+
+Built with the bridge of commit b20cb49 (``BRIDGE``), the same testbench
+failed in 413 of the 16,400 power-ups with HRESETn first at 2,500 ps, all at
+spacings of 1 to 7 fabric cycles, and in 361 at 2,667 ps, at spacings of 1
+to 6. No transfer failed in the other two cases, and a half stayed in
+PHASE_RELEASE in about 9,000 power-ups of each run.
+
+The synchronizer stages start at random but resolve cleanly once the
+resets are applied, and ``fabric_clk`` never stops. Memory grants come at
+once. The stretched cycles at 2,667 ps last 2,717 ps, slightly longer than
+the 375 MHz floor of the vector unit specification, section 6.1.
