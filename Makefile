@@ -126,7 +126,7 @@ early: $(PLACED)
 # ---------------------------------------------------------------------------
 
 CI_LOG_DIR     := $(LOG_DIR)/ci
-CI_SIDE_STEPS  := ci-function ci-model
+CI_SIDE_STEPS  := ci-function ci-model unit-host
 CI_CHECK_STEPS := early check-floorplan check-floorplan-bad check-macro-tracks-bad
 CI_SIDE_CORES  := 6
 CI_SIDE_NICE   := 10
@@ -138,6 +138,12 @@ ci-function:
 
 ci-model:
 	python3 -m pytest -q model
+
+# Host port and bridge power-up testbenches of vpu_host alone
+.PHONY: unit-host
+unit-host:
+	bash tests/unit/run_host.sh
+	bash tests/unit/run_power_up.sh
 
 ci-flow: synth floorplan pdn taps global_place
 
@@ -205,7 +211,7 @@ include flow/proofs.mk
 # is counted as open, not passed, and the run ends in a failure only for a
 # step that failed without such a row. SIGNOFF_RECORD=--record writes the
 # run's figures to runs/signoff.csv.
-SIGNOFF_STEPS  := views signoff-run checks checks-bad mutant-proofs mutant-proofs-bad
+SIGNOFF_STEPS  := views signoff-run checks checks-bad mutant-proofs mutant-proofs-bad unit-host
 SIGNOFF_AFTER   = ir-workload $(if $(FLOW_RUN),integration-doc) handoff
 SIGNOFF_RECORD ?=
 

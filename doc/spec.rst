@@ -571,18 +571,18 @@ ceiling of 100,000 cells.
 .. unit table begin
 
 The following table gives the standard cells, flip-flops and cell area of each
-unit instance for the RTL of commit 9179d61. It is written by ``make units``
+unit instance for the RTL of commit c39f44f. It is written by ``make units``
 from a synthesis that keeps the top's unit instances and flattens everything
 below them, with the Liberty and the mapping of the flat synthesis. No
 optimization crosses the kept boundaries, and ABC maps each unit with the
-synthesis driver and load at its ports, so the total differs from the 97,154
-cells of the flat synthesis of the same RTL by +7,448 cells. The SRAM macros
+synthesis driver and load at its ports, so the total differs from the 97,544
+cells of the flat synthesis of the same RTL by +6,798 cells. The SRAM macros
 are left out of the counts and areas.
 
 ====================== ================= ===== ======= ====== ========== ======
 Instance               Module            Count Cells   Flops  Area (um2) Share
 ====================== ================= ===== ======= ====== ========== ======
-u_lane[0:7]            vpu_lane          8     39,360  3,784  4,737      37.6%
+u_lane[0:7]            vpu_lane          8     39,066  3,784  4,704      37.4%
 u_scalar_unit          vpu_scalar_unit   1     17,864  2,152  2,226      17.1%
 u_sequencer            vpu_sequencer     1     10,369  1,441  1,182      9.9%
 u_out_stage            vpu_out_stage     1     7,003   1,312  865        6.7%
@@ -590,7 +590,7 @@ u_rope_slot            vpu_rope_slot     1     5,683   2,068  950        5.4%
 u_softmax_state        vpu_softmax_state 1     5,040   883    621        4.8%
 u_reduce_tree          vpu_reduce_tree   1     4,637   199    518        4.4%
 u_scalar_out           vpu_scalar_out    1     3,028   558    383        2.9%
-u_host                 vpu_host          1     2,286   388    279        2.2%
+u_host                 vpu_host          1     2,320   388    284        2.2%
 u_accumulator          vpu_accumulator   1     1,929   115    223        1.8%
 u_desc_queue           vpu_desc_queue    1     1,657   288    200        1.6%
 u_in_stage             vpu_in_stage      1     1,336   270    176        1.3%
@@ -606,8 +606,7 @@ u_softmax_stats        vpu_sram_256x64   1     273     65     36         0.3%
 (top level)            roraima_vpu       1     44      0      3          0.0%
 u_lane_clock_gate[0:7] vpu_clock_gate    8     8       0      2          0.0%
 u_core_reset_sync      vpu_sync          1     4       2      1          0.0%
-====================== ================= ===== ======= ====== ========== ======
-Total                                          104,602 14,493 12,934     100.0%
+Total                                          104,342 14,493 12,906     100.0%
 ====================== ================= ===== ======= ====== ========== ======
 
 .. unit table end

@@ -587,8 +587,8 @@ Patch                                 Mutation                                  
 Two unit testbenches drive ``vpu_host`` alone, instantiated as ``u_dut``,
 through its AHB-Lite port. A model of the sequencer's memory port stands in
 for the memories and returns read data two core cycles after the grant.
-Unlike the top-level testbench, both reach inside the device, so neither is
-part of the sign-off configuration. Each runner builds its testbench in
+Neither drives the top level, so neither is part of the sign-off
+configuration. Both run in CI and in ``make signoff`` as ``make unit-host``. Each runner builds its testbench in
 Verilator (``--binary --timing``) and in Icarus (``-g2012``), stops with a
 message when a tool or a source file is missing, and fails unless every run
 prints the line ``PASS``. ``SEED`` sets the seed, 1 by default. The

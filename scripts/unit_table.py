@@ -151,8 +151,8 @@ def table(rows):
         return " ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
 
     lines += [rule, render(header), rule]
-    lines += [render(cells) for cells in body[:-1]]
-    lines += [rule, render(body[-1]), rule]
+    lines += [render(cells) for cells in body]
+    lines += [rule]
     return lines
 
 

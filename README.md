@@ -50,7 +50,8 @@ Only SIGNOFF PASS from `signoff` is signed off.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the function checks of `signoff` (lock, design, bench, coverage and
-mutants) and the model's tests beside the flow through global placement,
+mutants), the model's tests and the host port testbenches (`make unit-host`,
+test plan section 6) beside the flow through global placement,
 then `signoff --early` on the placed database and the floorplan check on it,
 together with a run of that check on a bad input that must fail.
 
@@ -59,9 +60,10 @@ together with a run of that check on a bad input that must fail.
 | `make ci` | the CI checks above |
 | `make place` | synthesis to detailed placement in build/roraima_vpu |
 | `make final` | clock tree, routing, ECO and final stages, to the GDS |
-| `make signoff` | the whole flow from RTL to GDS, then side by side the views, `signoff run`, the project's own checks with their failure cases and the mutant proofs, and after them the IR map at the workload's activity and the hand-off views; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv, and `FLOW_RUN` and `SIGNOFF_RUN` rewrite the generated tables of the integration notes |
+| `make signoff` | the whole flow from RTL to GDS, then side by side the views, `signoff run`, the project's own checks with their failure cases, the mutant proofs and the host port testbenches, and after them the IR map at the workload's activity and the hand-off views; `SIGNOFF_RECORD=--record` also writes runs/signoff.csv, and `FLOW_RUN` and `SIGNOFF_RUN` rewrite the generated tables of the integration notes |
 | `make handoff` | the hand-off views below, checked against the build |
 | `make ir-workload` | the static IR map at SS and 0.63 V with the workload's power of each instance from the last `signoff run` |
+| `make unit-host` | the host port testbench and the bridge power-up testbench of `vpu_host` alone, in Verilator and Icarus |
 | `make units` | the table of cells, flops and area by unit in the specification |
 | `make mutant-proofs` | the formal proofs of the two equivalent surviving mutants; `make mutant-proofs-bad` runs them on mutants that are not equivalent, which must fail |
 
