@@ -17,9 +17,9 @@ channel, and connects them to the NoC routers, the matrix engine, the
 descriptor source and the AHB-Lite fabric. Its function and ports are given in
 the Roraima-VPU vector unit specification and in the Roraima-VPU interface.
 
-The figures in this document come from two runs. Run F17 is the final stage of
-build B6, which wrote the routed database, the DEF, the GDS and the netlist,
-and the views were written from it. Sign-off run SO7 is ``make signoff`` on
+The figures in this document come from two runs. Run F18 is the final stage of
+build B7, which wrote the routed database, the DEF, the GDS and the netlist,
+and the views were written from it. Sign-off run SO8 is ``make signoff`` on
 that database, with ``signoff run --record``, and gave SIGNOFF PASS. No
 run with ``--release`` was made on it. Release 1.0 (commit a10406d, run F14
 of the RTL before the bridge and softmax mends) was signed off with
@@ -74,9 +74,9 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F17, sign-off run SO7
+.. begin generated outline: run F18, sign-off run SO8
 
-The outline of the final DEF of run F17 is given below. Positions in this
+The outline of the final DEF of run F18 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
 unrotated (R0).
 
@@ -100,9 +100,9 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F17, sign-off run SO7
+.. begin generated pins: run F18, sign-off run SO8
 
-The pins of the final DEF of run F17 are listed below by edge, one row for
+The pins of the final DEF of run F18 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
 and east edges and in x on the south and north edges, and a bus gives the span
 of its bits.
@@ -112,9 +112,9 @@ The west edge holds the following ports on M4.
 ======== === ==== =================
 Port     Dir Bits Position (um)
 ======== === ==== =================
-in_data  in  128  70.956 to 101.100
-in_valid in  1    159.852
-in_ready out 1    160.044
+in_data  in  128  66.732 to 133.356
+in_ready out 1    144.876
+in_valid in  1    154.092
 ======== === ==== =================
 
 The east edge holds the following ports on M4.
@@ -122,12 +122,12 @@ The east edge holds the following ports on M4.
 ========== === ==== ================
 Port       Dir Bits Position (um)
 ========== === ==== ================
-scal_data  out 32   4.332 to 72.108
-out_data   out 128  12.012 to 41.772
-out_ready  in  1    43.500
-out_valid  out 1    43.692
-scal_ready in  1    69.036
-scal_valid out 1    69.804
+scal_data  out 32   4.332 to 66.924
+out_data   out 128  12.204 to 44.076
+out_ready  in  1    50.220
+out_valid  out 1    50.412
+scal_ready in  1    66.156
+scal_valid out 1    66.348
 ========== === ==== ================
 
 The south edge holds the following ports on M5.
@@ -135,8 +135,8 @@ The south edge holds the following ports on M5.
 ============= === ==== ==================
 Port          Dir Bits Position (um)
 ============= === ==== ==================
-scan_in       in  16   5.292 to 8.172
-scan_en       in  1    9.324
+scan_in       in  16   5.292 to 8.364
+scan_en       in  1    5.868
 scan_out      out 16   54.444 to 57.324
 desc_data     in  64   62.700 to 140.652
 desc_valid    in  1    128.940
@@ -144,17 +144,17 @@ desc_ready    out 1    129.132
 core_clk      in  1    146.220
 fabric_clk    in  1    146.412
 core_rst_n    in  1    161.580
-ahb_hwdata    in  32   166.956 to 179.436
-ahb_hrdata    out 32   167.340 to 189.804
-ahb_haddr     in  16   176.364 to 191.148
-ahb_htrans    in  2    180.012 to 191.724
-ahb_hwrite    in  1    182.508
-ahb_hsize     in  3    190.764 to 191.916
-ahb_hsel      in  1    191.340
-ahb_hready    in  1    191.532
-ahb_hreadyout out 1    192.108
-ahb_hresetn   in  1    192.492
-ahb_hresp     out 1    193.836
+ahb_hrdata    out 32   166.956 to 198.636
+ahb_hwdata    in  32   167.340 to 175.788
+ahb_htrans    in  2    176.172 to 210.924
+ahb_haddr     in  16   180.396 to 212.076
+ahb_hwrite    in  1    185.004
+ahb_hsize     in  3    209.964 to 211.500
+ahb_hready    in  1    210.732
+ahb_hsel      in  1    211.116
+ahb_hreadyout out 1    211.884
+ahb_hresp     out 1    212.268
+ahb_hresetn   in  1    212.460
 ============= === ==== ==================
 
 Each signal pin is a rectangle of 0.084 x 0.024 um on M4 and 0.024 x 0.084 um
@@ -178,9 +178,9 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F17, sign-off run SO7
+.. begin generated bands: run F18, sign-off run SO8
 
-The final DEF of run F17 holds the following routing blockages on M7, each the
+The final DEF of run F18 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
 open and obstructs the rest of M7.
 
@@ -216,9 +216,9 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F17, sign-off run SO7
+.. begin generated supply: run F18, sign-off run SO8
 
-The supply pins of the final DEF of run F17 are the vertical straps below.
+The supply pins of the final DEF of run F18 are the vertical straps below.
 
 === ===== ====== ========== ========== ================= ================
 Net Layer Straps Width (um) Pitch (um) Centres x (um)    Span y (um)
@@ -257,33 +257,33 @@ specification, section 6.1). ``fabric_clk`` may stop between AHB-Lite
 transfers while neither reset is asserted. The 8 ``fabric_clk`` cycles after a
 core reset (section 6) count only cycles in which the clock runs.
 
-.. begin generated clocks: run F17, sign-off run SO7
+.. begin generated clocks: run F18, sign-off run SO8
 
-The port skew check of run F17 measured the clock arrival at the port
+The port skew check of run F18 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
 as given below.
 
 =========== ========== ========= ============== ==============
 Interface   Clock      Registers SS (ps)        FF (ps)
 =========== ========== ========= ============== ==============
-data_in     core_clk   270       280.0 to 363.5 194.8 to 245.8
-data_out    core_clk   151       278.4 to 290.2 192.1 to 201.5
-scalar_out  core_clk   532       281.0 to 289.8 194.0 to 203.1
-descriptors core_clk   260       286.6 to 294.7 200.4 to 207.1
-ahb         fabric_clk 90        80.1 to 82.8   51.6 to 54.3
+data_in     core_clk   270       255.5 to 359.6 178.3 to 239.1
+data_out    core_clk   151       278.1 to 285.8 190.7 to 197.9
+scalar_out  core_clk   532       275.6 to 287.4 189.9 to 199.0
+descriptors core_clk   260       279.1 to 286.2 193.8 to 199.9
+ahb         fabric_clk 95        84.1 to 90.3   54.1 to 61.0
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run SO7 gives below.
+clock, which sign-off run SO8 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
 ========== ======= ======= =======
-core_clk   287.9   228.7   196.6
-fabric_clk 81.5    63.2    53.0
+core_clk   288.9   229.2   196.8
+fabric_clk 87.5    68.5    58.1
 ========== ======= ======= =======
 
-The Liberty models of run F17 give the least and the greatest clock latency
+The Liberty models of run F18 give the least and the greatest clock latency
 inside the block below, for the rising edge at the clock pin
 (min_clock_tree_path and max_clock_tree_path). A top-level clock tree takes
 them as the insertion delay of the block.
@@ -291,12 +291,12 @@ them as the insertion delay of the block.
 ========== =========== =========== =========== ===========
 Clock      SS min (ps) SS max (ps) FF min (ps) FF max (ps)
 ========== =========== =========== =========== ===========
-core_clk   237.7       361.1       159.5       252.6
-fabric_clk 70.2        76.2        46.9        51.4
+core_clk   243.6       357.0       172.0       243.3
+fabric_clk 74.2        84.0        49.5        58.4
 ========== =========== =========== =========== ===========
 
-The data_in port registers reach up to 75.5 ps from the mean at SS and 49.2 ps
-at FF (run F17), which is set by the registers that are clocked late on
+The data_in port registers reach up to 70.8 ps from the mean at SS and 42.3 ps
+at FF (run F18), which is set by the registers that are clocked late on
 purpose.
 
 .. end generated clocks
@@ -371,8 +371,9 @@ ahb_hresetn   fabric_clk    active low (HRESETn), sampled like any AHB-Lite inpu
 ============= ============= =========================================================
 
 At power-up both resets must be asserted together for at least 64 fabric_clk
-cycles (160 ns), with both clocks running. After that each reset may be
-asserted alone, in any order, for at least three fabric_clk cycles (7.5 ns).
+cycles (160 ns), with both clocks running, and they may then be released in
+any order and at any spacing. After that each reset may be asserted alone, in
+any order, for at least three fabric_clk cycles (7.5 ns).
 While the core domain is in reset, ``in_ready``, ``desc_ready``,
 ``out_valid`` and ``scal_valid`` are low and AHB-Lite transfers end with an
 ERROR response. An AHB-Lite access that starts 8 fabric_clk cycles or more
@@ -384,9 +385,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F17, sign-off run SO7
+.. begin generated ir: run F18, sign-off run SO8
 
-Sign-off run SO7 gives the static drop below at the workload's activity (88.1
+Sign-off run SO8 gives the static drop below at the workload's activity (88.1
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -394,8 +395,8 @@ together, so the top level may lose what the block leaves.
 ==== =============== ================== =====================
 Rail Block           Worst at (um)      Left to the top level
 ==== =============== ================== =====================
-VDD  0.49% (3.41 mV) (98.820, 130.410)  1.51% (10.59 mV)
-VSS  0.46% (3.19 mV) (146.340, 119.880) 1.54% (10.81 mV)
+VDD  0.48% (3.33 mV) (183.860, 130.512) 1.52% (10.67 mV)
+VSS  0.42% (2.95 mV) (183.860, 130.128) 1.58% (11.06 mV)
 ==== =============== ================== =====================
 
 .. end generated ir
@@ -408,10 +409,10 @@ roraima_vpu_ir.png.
 
 The map comes from the flow's own analysis at SS and 0.63 V with the
 workload's power of each instance (``make ir-workload``), which gave 0.66% on
-VDD and 0.51% on VSS on run F14, 0.61% and 0.56% on run F16, and 0.55% and
-0.50% on run F17. The same analysis with OpenROAD's default
+VDD and 0.51% on VSS on run F14, 0.61% and 0.56% on run F16, 0.55% and 0.50%
+on run F17, and 0.45% and 0.37% on run F18. The same analysis with OpenROAD's default
 activity (223 mW), well above the workload's, gave 2.06% and 2.05% on run F12
-of the previous netlist. It was not run on F13, F14, F16 or F17, and it stands only as
+of the previous netlist. It was not run on F13, F14, F16, F17 or F18, and it stands only as
 a margin figure.
 
 8 Scan
@@ -424,9 +425,9 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F17, sign-off run SO7
+.. begin generated scan: run F18, sign-off run SO8
 
-The scan shift check of run F17 traced the chains of the final netlist as
+The scan shift check of run F18 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs
 from QN to SI.
 
@@ -453,7 +454,7 @@ out.
   derate their arcs by 10%, and every path through an SRAM, in the sign-off
   and in the Liberty models, is an estimate.
 - Liberty models exist for SS and FF, in the functional mode only. The
-  typical corner was timed by the sign-off (run SO7) but has no model, and
+  typical corner was timed by the sign-off (run SO8) but has no model, and
   the scan shift mode is delivered as its SDC.
 - OpenSTA disables the clock arcs of the kit's ICG cells once their SE pin
   is held at 1. A shift-mode run with the kit's Liberty therefore leaves the
@@ -463,11 +464,11 @@ out.
   unconstrained.
 - The kit has one set of extraction rules, so the SS and FF SPEF files carry
   the same parasitics, and only the cells differ between the corners.
-- DRC ran the kit's deck on 103 of the die's 513 windows (run SO7). The SRAMs
+- DRC ran the kit's deck on 103 of the die's 513 windows (run SO8). The SRAMs
   have no layout in the kit and are black boxes in DRC, in LVS and in the GDS,
   where they are empty cells that the chip team must fill.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
-  pins of the cells, with no device extracted (run SO7).
+  pins of the cells, with no device extracted (run SO8).
 - The kit has no antenna rules, so antennas were not checked.
 - The IR analysis is static. Dynamic drop, electromigration and crosstalk were
   not analysed.

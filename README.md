@@ -10,7 +10,7 @@ is hardened as one flat ASAP7 block, `roraima_vpu`, with nine SRAM macros.
 
 <img src="runs/roraima_vpu_routed.png" width="480" alt="Routed layout of roraima_vpu">
 
-The routed block of run F17, drawn by the final stage without the supply
+The routed block of run F18, drawn by the final stage without the supply
 grid. The nine SRAM macros stand along the north edge with
 the logic below them, and the reserved M7 bands run north to south.
 
@@ -26,8 +26,8 @@ The design is described by the following documents.
 | doc/design_review.rst | Roraima-VPU design review: faults found in the plan and the tests that cover them |
 | doc/testplan.rst | Roraima-VPU test plan: bench runs, cases and surviving mutants |
 | runs/runs.rst | Table of flow runs, with a record of each run that decided something |
-| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F17 (sign-off run SO7) |
-| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO7 |
+| runs/loop_report.rst | Paths of the sum and running-maximum loops, from the routed database of run F18 (sign-off run SO8) |
+| runs/worst_paths.rst | Worst setup and hold paths of sign-off run SO8 |
 | runs/own_checks.rst | The project's own checks and their failure cases |
 
 ## 2 Tools
@@ -71,7 +71,8 @@ A stage is redone when the content of its inputs changes, and build/ may be a
 link to a cache folder. In a fresh clone with an empty HOME, `.ci/run`
 passed 7 of 7 steps in 12.2 minutes at commit 0ae6e2e beside sign-off run
 SO6, and in 30.2 minutes at commit e0b1fbf beside sign-off run SO7 on a
-slower machine. Beside a routing run it has taken up to 24.9 minutes
+slower machine. With the host port testbenches added it passed 8 of 8 steps
+in 23.3 minutes at commit efa5bce beside global route G16. Beside a routing run it has taken up to 24.9 minutes
 (commit 5efdca2). The aim of 20 minutes is therefore met
 only on a machine that is not busy otherwise, because synthesis (6 minutes,
 most of it in ABC on one thread) and global placement (9 to 13 minutes)
@@ -95,26 +96,24 @@ not committed.
 
 ## 4 Results
 
-The RTL of commit 9179d61 (section 5) was laid out anew by the whole flow,
-not by an ECO on the database of release 1.0: build B6 is ``make final`` at
-commit 03b7d82 in an empty build folder, run F17. The flow's own ECO stages
-are part of every run: the electrical ECO (flow/eco_electrical.tcl) found no
-pin over a slew or capacitance limit on the routed SPEF and changed
-nothing, and the threshold-voltage ECO (flow/eco.tcl) swapped 15 cells. No
-other ECO script or patch exists for an earlier database: the structural
-ECO of build B1 (flow/eco_route.tcl) was removed before release 1.0 and
-runs at commit fb3549f. Sign-off run SO7 (``make signoff
-SIGNOFF_RECORD=--record FLOW_RUN=F17 SIGNOFF_RUN=SO7 THREADS=12`` at
-commit e0b1fbf) gave:
+The RTL of commit c39f44f (section 5) was laid out by the whole flow, not by
+an ECO on an earlier database: build B7 is ``make final`` at commit c39f44f,
+run F18. The flow's own ECO stages are part of every run: the electrical ECO
+(flow/eco_electrical.tcl) found no pin over a slew or capacitance limit on
+the routed SPEF and changed nothing, and the threshold-voltage ECO
+(flow/eco.tcl) swapped one cell. No other ECO script or patch exists for an
+earlier database: the structural ECO of build B1 (flow/eco_route.tcl) was
+removed before release 1.0 and runs at commit fb3549f. Sign-off run SO8
+(``make signoff SIGNOFF_RECORD=--record FLOW_RUN=F18 SIGNOFF_RUN=SO8
+THREADS=12`` at commit efa5bce) gave:
 
     SIGNOFF PASS roraima_vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and ``make signoff`` reported 10 steps passed, 0 open and 0 failed in 66
-minutes. runs/signoff.csv, runs/loop_report.rst, runs/worst_paths.rst, the
-pictures in runs/ and the generated tables of the integration notes come
-from run SO7 (runs.rst section 17). The earlier database of the same RTL (run F16, sign-off run
-SO6) failed on slew; the fix is a fanout limit of 32 in every electrical
-repair and no buffer removal in the setup repair of global route.
+and ``make signoff`` reported 11 steps passed, 0 open and 0 failed in 66
+minutes. runs/signoff.csv,
+runs/loop_report.rst, runs/worst_paths.rst, the pictures in runs/ and the
+generated tables of the integration notes come from run SO8 (runs.rst
+section 18).
 
 The release figures below come from build B3 and its release run RL1, which gave
 SIGNOFF PASS. Build B3 is the clean build B2 carried on in its own clone
@@ -133,29 +132,29 @@ the release commit a10406d, which runs ``signoff run
 signoff/roraima_vpu.toml --release`` beside the views, the own checks and
 the mutant proofs. Runs are listed in runs/runs.rst.
 
-The targets and the figures of runs RL1 and SO7 are given below.
+The targets and the figures of runs RL1 and SO8 are given below.
 
-| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO7 (run F17, RTL 9179d61) |
+| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO8 (run F18, RTL c39f44f) |
 |---|---|---|---|
 | Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 |
-| Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 98.81% lines, 98.05% branches (test plan 5, commit 6ec2b38); coverage check passed |
-| Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 | 93.3% and 100% (28 of 30, 20 of 20; test plan 5, commit 6ec2b38); survivors 2 and 26 proved equivalent (`make mutant-proofs`) |
+| Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 97.90% lines, 97.55% branches |
+| Mutants caught, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 2, 4, 26 and 107 | 93.3% and 100% (28 of 30, 20 of 20); survivors 2 and 26 proved equivalent (`make mutant-proofs`, test plan 5) |
 | Logic checks of the final netlist | pass | pass (equiv, crossings, structure, gate-level bench) | pass |
-| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF | setup +5.7 ps at SS, hold +1.3 ps |
-| Clock slew at TT | at most 60 ps | 49.9 ps | pass (clocks, 16 of 16) |
-| Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS | pass |
+| Setup and hold, func and shift, SS, TT and FF | no negative slack | setup +10.4 ps at SS, hold +4.8 ps at FF | setup +3.2 ps at SS, hold +5.1 ps at FF |
+| Clock slew at TT | at most 60 ps | 49.9 ps | 29.2 ps |
+| Port skew at the port registers | 5% of the period or 30 ps | 20.2 ps core_clk, 3.6 ps fabric_clk at SS | 41.1 ps core_clk, 3.4 ps fabric_clk at SS |
 | Slew at every pin, SS, TT and FF | at most the library's 320 ps | pass | pass (electrical, 13 of 13) |
 | Port buffers | a buffer at every port | pass, buffers inserted at placement | pass |
-| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing | 97,154 synthesized, 101,627 after routing |
-| SLVT share | at most 28% of cells | 3.14% | 3.57% |
-| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 | 53.70%, die aspect 1.390 |
+| Cells | planned 100,000, size check at 1.5 times | 95,323 synthesized, 97,145 after routing | 97,544 synthesized, 101,097 after routing |
+| SLVT share | at most 28% of cells | 3.14% | 3.22% |
+| Utilization | 53% within 1 point, 1.4:1 | 52.66%, die aspect 1.390 | 53.66%, die aspect 1.390 |
 | Die area | at most 49,150 um2 | 48,933 um2 (260.8 x 187.5 um) | 48,933 um2, the outline of RL1 |
-| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS | 0 (run G15), 17 bands clear |
+| Global route overflow, M7 bands | none, 17 bands free | 0 (run G10), 17 bands clear in the GDS | 0 (run G16), 17 bands clear |
 | Detailed route, DRC, LVS, antennas | clean | pass: 0 routing violations, 0 opens, DRC on 103 of 513 windows, LVS by metal tracing, no antenna rules in the kit | pass: 0 routing violations, DRC on 103 of 513 windows, LVS by metal tracing |
-| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst | both loops +18.2 ps setup (SS), +15.1 ps hold (FF); runs/loop_report.rst |
+| Loop paths | positive slack at SS and FF | sum loop +24.6 ps setup (SS), +28.0 ps hold (FF); runs/loop_report.rst | sum loop +23.9 ps setup (SS), scan links +11.0 ps hold (FF); runs/loop_report.rst |
 | Power, workload run | reported | 86.8 mW at TT | 88.1 mW at TT |
-| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS | 0.49% VDD, 0.46% VSS |
-| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F17; the notes' generated tables matched the build |
+| Static IR drop | at most 2% on each rail | 0.56% VDD, 0.47% VSS | 0.48% VDD, 0.42% VSS |
+| GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F18; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan), in the bench
 check of release run RL1, fed 512 groups of the 4,096-element row in 512
@@ -183,18 +182,19 @@ bridge leaves every power-up state within the joint power-up reset, in
 either release order (specification, section 6.3), and the softmax state
 takes runs of one-beat splits without bubbles.
 
-The last signed-off database (run F17) holds the RTL of commit 9179d61,
-before the bridge's power-up mend: sign-off run SO7 gave SIGNOFF PASS with
-``--record`` (section 4). No database of the present RTL has been signed off
-yet. Release 1.0 (release run RL1 at commit a10406d) has an older RTL. The
-following is closed:
+The database of the present RTL (run F18) is signed off: sign-off run SO8
+gave SIGNOFF PASS with ``--record`` (section 4), and nothing stands in
+signoff/pending. It is not released: no run with ``--release`` was made on
+it, and release 1.0 (release run RL1 at commit a10406d) has an older RTL.
+The following is closed:
 
 - the specification with the planned size and the table of cells by unit,
   the interface, the design review, the test plan and the integration notes
   (doc/);
 - the bit-exact reference model and its tests (model/);
-- the RTL with eight lanes and nine macros, and the self-checking testbench
-  with the back-to-back run, coverage and mutants in CI;
+- the RTL with eight lanes and nine macros, the self-checking testbench
+  with the back-to-back run, coverage and mutants in CI, and the host port
+  and bridge power-up testbenches (test plan, section 6);
 - formal proofs that the two surviving mutants of the current draw are
   equivalent, under the assumptions given in the test plan
   (``make mutant-proofs``, run by ``make signoff``);
@@ -210,25 +210,34 @@ following is closed:
   run only when a pin is over a limit on the extracted SPEF) and a
   threshold-voltage ECO with no reroute;
 - the routed utilization of 53.55% and the die of 48,933 um2, within their
-  targets (run SO7: 53.70%; the core is held at the outline of release 1.0);
-- the IR map at the workload's activity (0.55% on VDD and 0.50% on VSS in
+  targets (run SO8: 53.66%; the core is held at the outline of release 1.0);
+- the IR map at the workload's activity (0.45% on VDD and 0.37% on VSS in
   the flow's analysis) and the hand-off views, built from the database of
-  run F17, and runs/loop_report.rst and runs/worst_paths.rst from the same
+  run F18, and runs/loop_report.rst and runs/worst_paths.rst from the same
   database;
 - the project's own checks, each shown failing once on a bad input.
 
 The following is open or limited:
 
 - The repair round of the electrical ECO has not run on any database: in
-  run EE1 it found no pin over a limit and passed the database on. Its
+  runs EE1 and EE2 it found no pin over a limit and passed the database on. Its
   routing code repeats that of flow/detail_route.tcl, and its loading of
   the routed database and SPEF that of flow/eco.tcl; sharing them would
   change the inputs of those stages.
-- Detailed routing of build B6 took 1 h 50 min against 50 minutes for the
-  same stage of build B5 on another machine (runs.rst section 17).
-
+- Detailed routing took 1 h 47 min in build B7 and 1 h 50 min in build B6,
+  against 50 minutes for the same stage of build B5 on another machine
+  (runs.rst sections 17 and 18).
 - CI took 12.2 minutes beside a sign-off run and up to 30.2 minutes beside
-  heavier loads, against the aim of 20 (section 3).
+  heavier loads (23.3 minutes beside global route at commit efa5bce), against
+  the aim of 20 (section 3).
+- The worst setup path of run SO8 (+3.2 ps at SS) runs from the input port
+  ``scal_ready`` through two buffers of 32 loads each (runs/worst_paths.rst);
+  the margin is thinner than the +5.7 ps of run SO7.
+- The bridge power-up testbench starts the synchronizers at random but lets
+  them resolve cleanly, never stops ``fabric_clk``, and stretches the
+  375 MHz cycles slightly past the specification's floor (test plan,
+  section 6.2). It repeats the device instance, the AHB-Lite master and the
+  memory-port model of the host port testbench rather than sharing them.
 - The tree stage runs its slew passes before timing repair. Repair and
   legalization then left one leaf at a 29.9 ps estimate, over the 25 ps
   target, which routed under the limit (runs.rst section 14).
