@@ -115,26 +115,15 @@ runs/loop_report.rst, runs/worst_paths.rst, the pictures in runs/ and the
 generated tables of the integration notes come from run SO8 (runs.rst
 section 18).
 
-The release figures below come from build B3 and its release run RL1, which gave
-SIGNOFF PASS. Build B3 is the clean build B2 carried on in its own clone
-and build folder: B2 started from a fresh clone with an empty build folder
-and an empty HOME at commit 4d26c13, and every stage was built once from
-committed files at the pinned thread counts (8, and 12 for detailed
-routing). B3 rebuilt the tree stage onward at commit f1763d2 (the tree and
-global-route stages) and 140890f (detailed route, ECO and final stage),
-while synthesis to detailed placement were kept, because the content of
-their inputs had not changed (runs.rst sections 12 to 14). Sign-off run SO4
-(``make signoff SIGNOFF_RECORD=--record`` at commit 060b02f) met every
-target and wrote runs/signoff.csv, but ended in SIGNOFF FAIL on the three
-pending rows of run SO3, under which nothing failed any more. With the rows
-removed, release run RL1 is ``make signoff SIGNOFF_RECORD=--release`` at
-the release commit a10406d, which runs ``signoff run
-signoff/roraima_vpu.toml --release`` beside the views, the own checks and
-the mutant proofs. Runs are listed in runs/runs.rst.
+Release run RL2 (section 6) judged the same database with ``--release`` at
+commit ddd399f and found its figures within 2% of the record of run SO8.
+The figures of release 1.0 (build B3, release run RL1 at commit a10406d,
+runs.rst sections 12 to 14) are kept beside them for comparison. Runs are
+listed in runs/runs.rst.
 
 The targets and the figures of runs RL1 and SO8 are given below.
 
-| Target | Limit | Release run RL1 (RTL before the mends) | Sign-off run SO8 (run F18, RTL c39f44f) |
+| Target | Limit | Release 1.0, run RL1 (RTL before the mends) | Sign-off run SO8 and release run RL2 (run F18, RTL c39f44f) |
 |---|---|---|---|
 | Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 |
 | Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 97.90% lines, 97.55% branches |
@@ -157,7 +146,7 @@ The targets and the figures of runs RL1 and SO8 are given below.
 | GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F18; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan), in the bench
-check of release run RL1, fed 512 groups of the 4,096-element row in 512
+check of release run RL2, fed 512 groups of the 4,096-element row in 512
 cycles (1,074 to the last output beat) and 256 groups of the 2,048-score
 split in 256 cycles (264 to the last output beat), with no input cycle
 missed, and 76 of the 256 groups (29.7%) raised the running maximum. The
@@ -167,13 +156,11 @@ run matched the reference model (BENCH PASS):
     loop SOFTMAX split of 2048 scores: 256 groups fed, 256 cycles from the first to the last input beat, 264 to the last output beat, 0 input cycles missed
     loop SOFTMAX split of 2048 scores: 76 of 256 groups raise the running maximum (29.7%), counted by the testbench from the scores
 
-Build B3 took 34 minutes for the tree and global route (peak 3.7 GB) and
-2 h 51 min for detailed route, ECO and final stage (peak 40.2 GB), after
-synthesis to detailed placement of build B2, which took part of that
-build's first 28 minutes. From RTL to GDS that is at most 3 h 53 min of
-wall time. Sign-off run SO4 took 58 minutes with a peak of 12.3 GB. Release run RL1 took 47 minutes with a peak of 13.5 GB, of which ``signoff
-run --release`` took 41 minutes, and ``make signoff`` reported 10 steps
-passed, 0 open and 0 failed.
+Build B7 took 3 h 13 min from RTL to GDS in one ``make final``, with a peak
+of 40.0 GB in detailed routing (1 h 47 min). Sign-off run SO8 took 66
+minutes, and release run RL2 took 63 minutes, of which ``signoff run
+--release`` took 52 minutes; each ``make signoff`` reported 11 steps passed,
+0 open and 0 failed.
 
 ## 5 Status
 
@@ -182,11 +169,10 @@ bridge leaves every power-up state within the joint power-up reset, in
 either release order (specification, section 6.3), and the softmax state
 takes runs of one-beat splits without bubbles.
 
-The database of the present RTL (run F18) is signed off: sign-off run SO8
-gave SIGNOFF PASS with ``--record`` (section 4), and nothing stands in
-signoff/pending. It is not released: no run with ``--release`` was made on
-it, and release 1.0 (release run RL1 at commit a10406d) has an older RTL.
-The following is closed:
+The database of the present RTL (run F18) is signed off and released:
+sign-off run SO8 gave SIGNOFF PASS with ``--record`` (section 4), release
+run RL2 gave SIGNOFF PASS with ``--release`` (section 6), and nothing stands
+in signoff/pending. The following is closed:
 
 - the specification with the planned size and the table of cells by unit,
   the interface, the design review, the test plan and the integration notes
@@ -257,11 +243,12 @@ The following is open or limited:
 
 ## 6 Release
 
-Release 1.0 is commit a10406d, with the RTL before the bridge and softmax
-mends; no later database is released. Release run RL1 (``make signoff
-SIGNOFF_RECORD=--release FLOW_RUN=F14 SIGNOFF_RUN=RL1 THREADS=12``, which
-runs ``signoff run signoff/roraima_vpu.toml --release -j 12``) judged the
-database of run F14 at that commit and gave the verdict below.
+Release 1.1 is commit ddd399f, the database of run F18 (build B7) with the
+RTL of commit c39f44f. Release run RL2 (``make signoff
+SIGNOFF_RECORD=--release FLOW_RUN=F18 SIGNOFF_RUN=RL2 THREADS=12``, which
+runs ``signoff run signoff/roraima_vpu.toml --release -j 12``) judged that
+database at that commit, against the record of run SO8 in runs/signoff.csv,
+and gave the verdict below.
 
     signoff run signoff/roraima_vpu.toml -j 12 --release
     SIGNOFF PASS roraima_vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -269,4 +256,6 @@ database of run F14 at that commit and gave the verdict below.
 The checks that were not applicable are so because the configuration
 freezes nothing, the kit has no antenna rules, no view is committed to be
 compared with its rebuild, no macro is a hardened block, and no project
-fault is listed. Nothing stands in signoff/pending.
+fault is listed. Nothing stands in signoff/pending. Release 1.0 (commit
+a10406d, release run RL1 on run F14) has the RTL before the bridge and
+softmax mends and is superseded.
