@@ -147,11 +147,13 @@ ERROR decided in the core domain            8
 size or alignment ERROR                     2
 ERROR while the core domain is in reset     4 at most
 first transfer after a fabric reset         up to 5 more than above
-STATS access while SOFTMAX descriptors run  up to 7 more than above
+STATS access while SOFTMAX descriptors run  up to 11 more than above
 =========================================== ===================
 
 A STATS access waits for the statistics write-backs and finishes of running
-SOFTMAX descriptors (Roraima-VPU vector unit specification, section 5).
+SOFTMAX descriptors, for at most 26 ``core_clk`` cycles (Roraima-VPU vector
+unit specification, section 5), which adds at most 11 cycles to its data phase
+at 1.0 GHz and 400 MHz.
 
 The address map is given below.
 

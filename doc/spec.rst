@@ -325,10 +325,10 @@ when each starts, and they are the only places where the order of work differs
 from the descriptor order.
 
 - Data out beats are in descriptor order, and so are scalar out records.
-- Up to three streamed descriptors of one kind are admitted ahead of the one
-  that takes beats, so a run of one kind has no bubble. A SOFTMAX that
-  continues a split after another SOFTMAX costs one idle cycle, in which its
-  statistics are loaded into the accumulator.
+- Up to three streamed descriptors of one kind are admitted at a time, the
+  one that takes beats and two after it, so a run of one kind has no bubble.
+  A SOFTMAX that continues a split after another SOFTMAX costs one idle
+  cycle, in which its statistics are loaded into the accumulator.
 - A descriptor whose kind differs from the streamed descriptor before it
   starts only when the lanes, the tree and the accumulator are empty.
 - LOAD_GAIN, ROPE and SOFTMAX start only after every earlier RMSNORM has
@@ -384,7 +384,20 @@ The access rules are as follows.
   The statistics store is the exception, because a SOFTMAX finish cannot wait.
   An access to it waits while a SOFTMAX write-back is requested or a SOFTMAX
   finishes within the next four cycles, and no SOFTMAX is admitted while it
-  waits.
+  waits. The wait is at most 26 cycles, whatever the pauses of data in. A
+  SOFTMAX whose last beat is taken in cycle ``t`` holds the access in cycles
+  ``t + 6`` to ``t + 9``, while its finish is due, and in the cycle of its
+  write-back, which is ``t + 10`` or later. Write-backs go one per cycle in
+  finish order, and the one statistics read that a continued split can have
+  outstanding may go between them. When the access asks in cycle ``h``, at
+  most three admitted SOFTMAX still have beats to take, and at most 13 hold a
+  statistics entry of the interlock (from admission to write-back). The
+  ``n`` others, whose last beat came before ``h``, hold the access for
+  ``max(10, n)`` cycles at most, plus one for the read. Each of the ``k``
+  later ones (``k`` at most 3) adds at most five cycles, the five in which it
+  holds the access, since a cycle in which nothing holds it ends the wait.
+  With ``n + k`` at most 13, the wait is at most ``max(10, 13 - k) + 1 + 5k``
+  cycles, which is largest at ``k = 3``: 11 + 15 = 26.
   The outcome of an access to a word that an operation also uses is given in
   the Roraima-VPU interface, section 6.
 

@@ -240,10 +240,6 @@ The following is open or limited:
   synthesis stage's inputs.
 - The SPEF files of the two corners are identical, because the kit has one
   extraction rule set.
-- The most that a STATS access waits while SOFTMAX descriptors run (7 more
-  cycles, interface section 5) is the largest figure measured with short
-  splits on shared entries and STATS reads and writes at once. No bound was
-  derived from the RTL, and no testbench here checks it.
 
 ## 6 Release
 
