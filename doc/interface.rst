@@ -135,7 +135,8 @@ ERROR cases in the core domain. IDLE and BUSY transfers get a zero-wait OKAY
 response. Every other transfer waits for the core domain, with the data phase
 lengths below at 1.0 GHz and 400 MHz. Synchronizers that resolve late add up
 to 3 cycles to a transfer, or up to 4 to the first transfer after a fabric
-reset.
+reset. A transfer whose address phase is in the last data-phase cycle of the
+transfer before takes up to 1 cycle more.
 
 =========================================== ===================
 Transfer                                    Data phase (cycles)
