@@ -21,8 +21,8 @@ The figures in this document come from two runs. Run F18 is the final stage of
 build B7, which wrote the routed database, the DEF, the GDS and the netlist,
 and the views were written from it. Sign-off run SO8 is ``make signoff`` on
 that database, with ``signoff run --record``, and gave SIGNOFF PASS, and
-release run RL2 judged it with ``--release`` and gave SIGNOFF PASS (release
-1.1). Release 1.0 (commit a10406d, run F14 of the RTL before the bridge and
+release run RL3 judged it with ``--release`` and gave SIGNOFF PASS (release
+1.2). Release 1.0 (commit a10406d, run F14 of the RTL before the bridge and
 softmax mends) had the same outline. The tables marked in the source as
 generated are written from the build folder by scripts/integration_tables.py
 (``make integration-doc FLOW_RUN=... SIGNOFF_RUN=...``), which refuses reports
@@ -74,7 +74,7 @@ through its Liberty models, which are written from the functional mode.
 2.1 Outline
 -----------
 
-.. begin generated outline: run F18, sign-off run RL2
+.. begin generated outline: run F18, sign-off run RL3
 
 The outline of the final DEF of run F18 is given below. Positions in this
 document are in um from the lower-left corner of the die, with the block
@@ -100,7 +100,7 @@ south edge.
 2.2 Pins
 --------
 
-.. begin generated pins: run F18, sign-off run RL2
+.. begin generated pins: run F18, sign-off run RL3
 
 The pins of the final DEF of run F18 are listed below by edge, one row for
 each port in order along the edge. Positions are pin centres, in y on the west
@@ -178,7 +178,7 @@ Signals of the block route on M2 to M7, and M8 and M9 carry its supply grid.
 One third of the M7 tracks over the block is left to the top level for the
 channel buses, in vertical bands at an even pitch.
 
-.. begin generated bands: run F18, sign-off run RL2
+.. begin generated bands: run F18, sign-off run RL3
 
 The final DEF of run F18 holds the following routing blockages on M7, each the
 full height of the die. The LEF abstract of the same run leaves these bands
@@ -216,7 +216,7 @@ SPEF nor the Liberty models. No crosstalk analysis was run.
 The block has one supply domain, VDD and VSS, with no power switch. It is fed
 through its M9 straps alone, and the SRAMs are fed inside the block.
 
-.. begin generated supply: run F18, sign-off run RL2
+.. begin generated supply: run F18, sign-off run RL3
 
 The supply pins of the final DEF of run F18 are the vertical straps below.
 
@@ -257,7 +257,7 @@ specification, section 6.1). ``fabric_clk`` may stop between AHB-Lite
 transfers while neither reset is asserted. The 8 ``fabric_clk`` cycles after a
 core reset (section 6) count only cycles in which the clock runs.
 
-.. begin generated clocks: run F18, sign-off run RL2
+.. begin generated clocks: run F18, sign-off run RL3
 
 The port skew check of run F18 measured the clock arrival at the port
 registers of each interface, with extracted parasitics and propagated clocks,
@@ -274,7 +274,7 @@ ahb         fabric_clk 95        84.1 to 90.3   54.1 to 61.0
 =========== ========== ========= ============== ==============
 
 The port budgets count from the mean clock arrival over all registers of each
-clock, which sign-off run RL2 gives below.
+clock, which sign-off run RL3 gives below.
 
 ========== ======= ======= =======
 Clock      SS (ps) TT (ps) FF (ps)
@@ -385,9 +385,9 @@ Roraima-VPU vector unit specification, section 6.2.
 7 Power and static IR drop
 ==========================
 
-.. begin generated ir: run F18, sign-off run RL2
+.. begin generated ir: run F18, sign-off run RL3
 
-Sign-off run RL2 gives the static drop below at the workload's activity (88.1
+Sign-off run RL3 gives the static drop below at the workload's activity (88.1
 mW at TT, 0.70 V), with each of the 12 M9 pin shapes of a rail held at the
 supply. The specification's limit of 2% covers the block and the top level
 together, so the top level may lose what the block leaves.
@@ -425,7 +425,7 @@ at 100 MHz with ``scan_en`` high. ``scan_en`` also opens the 24 clock gates of
 the lanes and the slot registers. The scan pins stand at the west end of the
 south edge.
 
-.. begin generated scan: run F18, sign-off run RL2
+.. begin generated scan: run F18, sign-off run RL3
 
 The scan shift check of run F18 traced the chains of the final netlist as
 given below. A chain with an odd number of flops inverts, since each link runs

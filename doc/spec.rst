@@ -397,7 +397,8 @@ The access rules are as follows.
   later ones (``k`` at most 3) adds at most five cycles, the five in which it
   holds the access, since a cycle in which nothing holds it ends the wait.
   With ``n + k`` at most 13, the wait is at most ``max(10, 13 - k) + 1 + 5k``
-  cycles, which is largest at ``k = 3``: 11 + 15 = 26.
+  cycles, which is largest at ``k = 3``: 11 + 15 = 26. The bound is read
+  from the RTL, and no testbench here checks it.
   The outcome of an access to a word that an operation also uses is given in
   the Roraima-VPU interface, section 6.
 

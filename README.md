@@ -115,15 +115,15 @@ runs/loop_report.rst, runs/worst_paths.rst, the pictures in runs/ and the
 generated tables of the integration notes come from run SO8 (runs.rst
 section 18).
 
-Release run RL2 (section 6) judged the same database with ``--release`` at
-commit ddd399f and found its figures within 2% of the record of run SO8.
+Release run RL3 (section 6) judged the same database with ``--release`` at
+commit 9ff8c88 and found its figures within 2% of the record of run SO8.
 The figures of release 1.0 (build B3, release run RL1 at commit a10406d,
 runs.rst sections 12 to 14) are kept beside them for comparison. Runs are
 listed in runs/runs.rst.
 
 The targets and the figures of runs RL1 and SO8 are given below.
 
-| Target | Limit | Release 1.0, run RL1 (RTL before the mends) | Sign-off run SO8 and release run RL2 (run F18, RTL c39f44f) |
+| Target | Limit | Release 1.0, run RL1 (RTL before the mends) | Sign-off run SO8 and release run RL3 (run F18, RTL c39f44f) |
 |---|---|---|---|
 | Sustained rate, workload run | at least 7.9 elements per cycle | 7.986 | 7.986 |
 | Line and branch coverage | at least 90% | 97.4% lines, 97.6% branches | 97.90% lines, 97.55% branches |
@@ -146,7 +146,7 @@ The targets and the figures of runs RL1 and SO8 are given below.
 | GDS and views | produced | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes, IR map, pin list and the notes, built by make in build B3 (runs F14 and SO4); in run RL1 the notes' generated tables matched the build | built by make from run F18; the notes' generated tables matched the build |
 
 The back-to-back run of the bench (run 11 of the test plan), in the bench
-check of release run RL2, fed 512 groups of the 4,096-element row in 512
+check of release run RL3, fed 512 groups of the 4,096-element row in 512
 cycles (1,074 to the last output beat) and 256 groups of the 2,048-score
 split in 256 cycles (264 to the last output beat), with no input cycle
 missed, and 76 of the 256 groups (29.7%) raised the running maximum. The
@@ -158,8 +158,8 @@ run matched the reference model (BENCH PASS):
 
 Build B7 took 3 h 13 min from RTL to GDS in one ``make final``, with a peak
 of 40.0 GB in detailed routing (1 h 47 min). Sign-off run SO8 took 66
-minutes, and release run RL2 took 63 minutes, of which ``signoff run
---release`` took 52 minutes; each ``make signoff`` reported 11 steps passed,
+minutes, and release run RL3 took 55 minutes, of which ``signoff run
+--release`` took 45 minutes; each ``make signoff`` reported 11 steps passed,
 0 open and 0 failed.
 
 ## 5 Status
@@ -171,7 +171,7 @@ takes runs of one-beat splits without bubbles.
 
 The database of the present RTL (run F18) is signed off and released:
 sign-off run SO8 gave SIGNOFF PASS with ``--record`` (section 4), release
-run RL2 gave SIGNOFF PASS with ``--release`` (section 6), and nothing stands
+run RL3 gave SIGNOFF PASS with ``--release`` (section 6), and nothing stands
 in signoff/pending. The following is closed:
 
 - the specification with the planned size and the table of cells by unit,
@@ -243,9 +243,9 @@ The following is open or limited:
 
 ## 6 Release
 
-Release 1.1 is commit ddd399f, the database of run F18 (build B7) with the
-RTL of commit c39f44f. Release run RL2 (``make signoff
-SIGNOFF_RECORD=--release FLOW_RUN=F18 SIGNOFF_RUN=RL2 THREADS=12``, which
+Release 1.2 is commit 9ff8c88, the database of run F18 (build B7) with the
+RTL of commit c39f44f. Release run RL3 (``make signoff
+SIGNOFF_RECORD=--release FLOW_RUN=F18 SIGNOFF_RUN=RL3 THREADS=12``, which
 runs ``signoff run signoff/roraima_vpu.toml --release -j 12``) judged that
 database at that commit, against the record of run SO8 in runs/signoff.csv,
 and gave the verdict below.
@@ -256,6 +256,10 @@ and gave the verdict below.
 The checks that were not applicable are so because the configuration
 freezes nothing, the kit has no antenna rules, no view is committed to be
 compared with its rebuild, no macro is a hardened block, and no project
-fault is listed. Nothing stands in signoff/pending. Release 1.0 (commit
+fault is listed. Nothing stands in signoff/pending. Release 1.1 (commit
+ddd399f, release run RL2 on the same database) is superseded: its interface
+gives a STATS wait of up to 7 more cycles where the derived bound is 11,
+and does not give the 1 cycle more of a transfer whose address phase is in
+the last data-phase cycle of the transfer before. Release 1.0 (commit
 a10406d, release run RL1 on run F14) has the RTL before the bridge and
 softmax mends and is superseded.
