@@ -73,8 +73,9 @@ passed 7 of 7 steps in 12.2 minutes at commit 0ae6e2e beside sign-off run
 SO6, and in 30.2 minutes at commit e0b1fbf beside sign-off run SO7 on a
 slower machine. With the host port testbenches added it passed 8 of 8 steps
 in 23.3 minutes at commit efa5bce beside global route G16. Beside a routing run it has taken up to 24.9 minutes
-(commit 5efdca2). At commit 2227e38, with no other run on this machine, it
-passed 8 of 8 in 30.1 minutes, so the aim of 20 minutes is missed here, because synthesis (6 minutes,
+(commit 5efdca2). With no other run on this machine, it passed 8 of 8 in
+30.1 minutes at commit 2227e38 and in 21.6 minutes at commit 23e64b9
+(ci-flow 1,162 s), so the aim of 20 minutes is missed here, because synthesis (6 minutes,
 most of it in ABC on one thread) and global placement (9 to 13 minutes)
 alone take about 16 minutes.
 
@@ -214,8 +215,8 @@ The following is open or limited:
   against 50 minutes for the same stage of build B5 on another machine
   (runs.rst sections 17 and 18).
 - CI took 12.2 minutes beside a sign-off run on an earlier machine, and
-  23.3 to 30.2 minutes on this one (30.1 minutes alone at commit 2227e38),
-  against the aim of 20 (section 3).
+  21.6 to 30.2 minutes on this one (30.1 minutes alone at commit 2227e38,
+  21.6 minutes alone at commit 23e64b9), against the aim of 20 (section 3).
 - The worst setup path of run SO8 (+3.2 ps at SS) runs from the input port
   ``scal_ready`` through two buffers of 32 loads each (runs/worst_paths.rst);
   the margin is thinner than the +5.7 ps of run SO7.
